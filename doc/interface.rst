@@ -1,0 +1,431 @@
+..
+   ============================================================================
+   interface.rst
+   Ports, formats, registers and ordering rules
+   ============================================================================
+
+============================================
+Mudstone-EQI Interface Specification
+============================================
+
+1. Overview
+===========
+
+Mudstone-EQI sits between the traffic manager and the queue manager of one
+eight-port pipe. Every core cycle each port may present one descriptor and
+one dequeue event. Each descriptor leaves exactly 7 core cycles later with an
+egress field that names the queue it must be written to: its class queue
+(0 to 7) or a dedicated queue (8 and up). A flow whose byte count in the
+current epoch reaches the programmed threshold is moved to a dedicated queue,
+and that queue is held at the queue manager until every older descriptor of
+the old class queue has been dequeued. This keeps every flow in order.
+
+This document states what is seen at the pins and in the registers. The
+internal pipeline is described in the Mudstone-EQI Design Plan.
+
+2. Ports
+========
+
+2.1 Top level
+-------------
+
+Port p (0 to 7) uses bit slice p of each bus, for example
+``desc_in_data[96*p+95:96*p]``. The table below lists the ports of
+``eqi_top``. ``DQ`` is ``DEDICATED_QUEUES`` (16).
+
+======================  ====  ===========  ==========  =====================================
+Port                    Dir   Width        Clock       Description
+======================  ====  ===========  ==========  =====================================
+``core_clk``            in    1            -           Core clock, 850 MHz
+``mgmt_clk``            in    1            -           Management clock, 500 MHz, asynchronous
+``core_rst_n``          in    1            (async)     Core domain reset, active low
+``mgmt_rst_n``          in    1            (async)     Management domain reset, active low
+``desc_in_valid``       in    8            core_clk    Descriptor valid, one bit a port
+``desc_in_data``        in    8 x 96       core_clk    Descriptor (section 3.1)
+``deq_in_valid``        in    8            core_clk    Dequeue event valid
+``deq_in_data``         in    8 x 20       core_clk    Dequeue event (section 3.3)
+``desc_out_valid``      out   8            core_clk    Descriptor out valid
+``desc_out_data``       out   8 x 104      core_clk    Descriptor with egress field (3.2)
+``hold_mask``           out   8 x DQ       core_clk    Hold bit of each dedicated queue
+``mgmt_in_valid``       in    1            mgmt_clk    Configuration request beat valid
+``mgmt_in_data``        in    64           mgmt_clk    Configuration request beat
+``mgmt_in_ready``       out   1            mgmt_clk    Request beat accepted when high
+``mgmt_out_valid``      out   1            mgmt_clk    Response beat valid
+``mgmt_out_data``       out   64           mgmt_clk    Response beat
+``mgmt_out_ready``      in    1            mgmt_clk    Response beat taken when high
+``scan_en``             in    1            both        Scan shift enable, 0 in function
+``scan_in``             in    70           both        Scan chain inputs
+``scan_out``            out   70           both        Scan chain outputs
+======================  ====  ===========  ==========  =====================================
+
+Descriptor and dequeue ports have no back-pressure. The management ports
+follow the usual valid/ready rule: a beat moves in every cycle in which valid
+and ready are both high, and valid and data must not change while valid is
+high and ready is low.
+
+Scan chains 0 to 63 belong to the partitions (chain 8p + k is chain k of port
+p) and chains 64 to 69 to the top (64 to 68 on ``core_clk``, 69 on
+``mgmt_clk``).
+
+2.2 Partition
+-------------
+
+The partition ``eqi_port`` has the port names of the top with one port's
+width, plus the internal ports in the table below.
+
+==================  ====  =====  ================================================
+Port                Dir   Width  Description
+==================  ====  =====  ================================================
+``core_rst_n``      in    1      Synchronous reset from the top, active low
+``epoch_tick``      in    1      One-cycle epoch tick
+``migrate_pulse``   out   1      One cycle for each allocation of a dedicated queue
+``reclaim_pulse``   out   1      One cycle for each queue returned by reclaim
+``ring_in_valid``   in    1      Register ring message in (west edge)
+``ring_in_data``    in    51     Ring message (section 5.3)
+``ring_out_valid``  out   1      Register ring message out (east edge)
+``ring_out_data``   out   51     Ring message
+``scan_in``         in    8      Scan chain inputs of the partition
+``scan_out``        out   8      Scan chain outputs of the partition
+==================  ====  =====  ================================================
+
+3. Formats
+==========
+
+3.1 Descriptor in
+-----------------
+
+Only the fields below are interpreted. All other bits are passed through
+unchanged.
+
+==========  =====  =========================================================
+Bits        Name   Description
+==========  =====  =========================================================
+[31:0]      hash   Flow hash. Bits [7:0] select the table set, bits [31:8]
+                   are the stored signature.
+[45:32]     len    Byte length of the packet
+[48:46]     class  Class queue (0 to 7)
+[95:49]     -      Opaque, passed through
+==========  =====  =========================================================
+
+A flow is identified by its hash and its class together. Two descriptors
+with the same hash and different classes belong to different flows and are
+counted in different entries.
+
+3.2 Descriptor out
+------------------
+
+``desc_out_data[95:0]`` equals the input descriptor. Bits [103:96] carry the
+egress field.
+
+===========  ==========  ====================================================
+Bits         Name        Description
+===========  ==========  ====================================================
+[100:96]     queue       Queue to write: 0 to 7 class queue, 8 + d dedicated
+                         queue d (d from 0 to DQ - 1)
+[101]        dedicated   1 when queue is a dedicated queue
+[102]        migrate     1 on the descriptor that allocated its dedicated queue
+[103]        untracked   1 when no table entry could be given to the flow
+===========  ==========  ====================================================
+
+``desc_out_valid`` is high exactly 7 core cycles after ``desc_in_valid`` on
+the same port. While it is low, ``desc_out_data`` keeps the last descriptor
+sent (its value before the first descriptor after a reset is undefined).
+
+3.3 Dequeue event
+-----------------
+
+==========  ======  =========================================================
+Bits        Name    Description
+==========  ======  =========================================================
+[4:0]       queue   Queue from which one descriptor was dequeued
+[18:5]      len     Byte length of the dequeued descriptor (not used)
+[19]        -       Reserved, ignored
+==========  ======  =========================================================
+
+A dequeue event for a queue whose depth is zero, or for a queue number of
+8 + DQ or above, is dropped and counted in ``DEQ_DROPPED``.
+
+3.4 Hold mask
+-------------
+
+``hold_mask[d]`` high tells the queue manager not to serve dedicated queue d.
+It rises in the same cycle as the first descriptor sent to d
+(``desc_out_data[102]`` set) and falls in the cycle after the one in which
+the last older descriptor of the old class queue has been dequeued (section
+4.4). The queue manager may write to a held queue.
+
+4. Operation
+============
+
+4.1 Counting
+------------
+
+Each port has a table of 256 sets of 4 ways. An entry holds a valid bit, the
+24-bit signature, the class, a 28-bit byte count and the dedicated queue that
+it owns, if any. For every descriptor the set is looked up by ``hash[7:0]``.
+An entry hits when it is valid and its signature and class equal the
+descriptor's. Every descriptor sees the table as if every earlier descriptor
+of its port had been fully processed, in arrival order.
+
+On a hit the length is added to the count, which stops at 2^28 - 1. On a miss
+a new entry is written with a count equal to the length. The victim is chosen
+in this order:
+
+1. the lowest-numbered invalid way,
+2. otherwise the way with the smallest count among the ways that are not busy
+   owners (lowest-numbered way on a tie).
+
+A busy owner is an entry that owns a dedicated queue which is not idle
+(section 4.5). An entry that owns an idle queue is a victim like any other,
+and its eviction returns the queue to the pool. When all four ways are busy
+owners the descriptor is sent to its class queue with ``untracked`` set, the
+table is not changed, and ``UNTRACKED`` is incremented.
+
+4.2 Epochs
+----------
+
+The top sends an epoch tick to every port every ``EPOCH_CYCLES`` core cycles
+(no tick when the register is 0). A tick sets every count of the table to zero
+before the next descriptor is counted. Entries, signatures and owned queues
+are kept. Which of the descriptors within 8 cycles of a tick are counted in
+the old epoch is not specified, so a test that depends on it leaves 16 idle
+cycles on each side of the tick. Writing ``EPOCH_CYCLES`` restarts the epoch
+timer, and the first tick follows ``EPOCH_CYCLES`` cycles after the write
+reaches the top.
+
+4.3 Migration
+-------------
+
+A descriptor migrates its flow when its entry's count after the add is at
+least ``THRESHOLD`` and the entry does not own a dedicated queue. Migration
+takes the lowest-numbered free dedicated queue d from the pool. The
+descriptor is sent to queue 8 + d with ``dedicated`` and ``migrate`` set, and
+every later descriptor of the flow is sent to 8 + d while the entry owns d.
+
+At most one queue is allocated in any two consecutive cycles of a port. A
+descriptor that cannot be given a queue, because the pool is empty or
+because a queue was allocated in the cycle before, is sent to its class
+queue, and the flow migrates at its next descriptor that finds a queue.
+
+4.4 Drain and hold
+------------------
+
+When the migrating descriptor is sent, the depth of its class queue c is
+copied into the drain counter of d. This depth counts every older
+descriptor sent to c that has not been dequeued, taking into account the
+dequeue event that is applied in the same cycle (section 4.6). If the copy
+is not zero, ``hold_mask[d]`` is set. Every later dequeue event of queue c
+decrements the drain counter, and the hold bit falls when it reaches zero.
+
+4.5 Depth, idle queues and reclaim
+----------------------------------
+
+Each port keeps a depth counter (16 bits, stops at zero and at its maximum)
+for each of its 8 + DQ queues. Sending a descriptor to a queue increments it
+and a dequeue event of that queue decrements it.
+
+A dedicated queue is idle when all of the following hold:
+
+* its depth is zero and its hold bit is clear,
+* it has been neither allocated nor sent a descriptor in the last
+  ``IDLE_CYCLES`` cycles (``IDLE_CYCLES`` is never below 4),
+* no descriptor that hit its owner entry is between the table update and
+  the output register.
+
+Whenever the pool is empty, the port returns the least recently used idle
+queue to the pool. Allocation and sending a descriptor both count as use.
+After reset the order is queue 0 least recently used to queue DQ - 1 most
+recently used. The owner's entry keeps counting, but its flow goes back to
+its class queue. A descriptor of that flow that has not yet left the port
+when the reclaim is decided is sent to the class queue, so no descriptor is
+ever sent to a queue that has been returned. ``reclaim_pulse`` is high for
+one cycle when the queue is back in the pool.
+
+A queue returned by eviction (section 4.1) or by reclaim is free for
+allocation from the following cycle. A queue never has two owners.
+
+4.6 Timing seen at the pins
+---------------------------
+
+The table below gives, for an event on the pins in cycle t, the cycle in
+which it acts on the state of a port. Tests that need an exact outcome can
+place their events from it.
+
+=================================================  ===========================
+Event                                              Acts in cycle
+=================================================  ===========================
+Descriptor counted, migrated, victim chosen        t + 4
+Descriptor sent: depth incremented, drain copied   t + 5
+Descriptor on the output pins                      t + 7
+Dequeue event applied to depth and drain counters  t + 3
+Hold bit change seen on ``hold_mask``              t + 7 for a migration,
+                                                   t + 5 after the dequeue
+                                                   that clears it
+=================================================  ===========================
+
+A dequeue event applied in the same cycle as a descriptor's drain copy is
+included in the copy. A dequeue event applied in the same cycle as a
+descriptor is sent to the same queue sees the depth before that increment.
+
+4.7 Where requests meet
+-----------------------
+
+The table below gives the outcome where two requests meet on one resource.
+
+=============================================  ==============================================
+Case                                           Outcome
+=============================================  ==============================================
+Descriptors back to back on one set            Each sees the previous one's update (4.1)
+Migration and older descriptor of the flow     The older one goes to the class queue and is
+in flight                                      counted in the drain copy
+Migration and younger descriptors in flight    They go to the new dedicated queue
+Reclaim and descriptors of the flow in         Every descriptor not yet sent goes to the class
+flight                                         queue
+Eviction of an idle owner while a descriptor   Not possible: the queue counts as busy (4.5)
+of its flow is about to be sent
+Eviction and reclaim of the same queue in      The queue is returned once
+one cycle
+Reclaim and a map update of a migration in     The migration wins; the reclaim of that entry
+one cycle                                      is dropped and the queue is returned once
+Dequeue and descriptor on one queue in one     Both act; a dequeue at depth zero is dropped
+cycle                                          (4.6)
+Two migrations in consecutive cycles           The second descriptor goes to its class queue
+                                               and migrates at the flow's next descriptor
+Register write and descriptors in flight       Either value may be used by descriptors within
+                                               32 cycles of the response
+=============================================  ==============================================
+
+5. Configuration
+================
+
+5.1 Packets
+-----------
+
+Every request is one packet of one or two beats on ``mgmt_in``, and gets one
+response packet of two beats on ``mgmt_out``. Requests are handled one at a
+time, in order: the next request header is accepted only after the previous
+response has been sent.
+
+The request header beat has the fields below.
+
+==========  ======  ==========================================================
+Bits        Name    Description
+==========  ======  ==========================================================
+[63:56]     type    0xC5 for a configuration packet
+[55:52]     op      1 read, 2 write
+[51:48]     target  0 to 7 port registers, 8 top registers
+[47:40]     tag     Returned in the response
+[39:12]     -       Ignored
+[11:0]      addr    Register address
+==========  ======  ==========================================================
+
+A write (type 0xC5, op 2) has a second beat whose bits [31:0] are the data;
+bits [63:32] are ignored. Every other header, malformed ones included, is a
+packet of one beat.
+
+The response header has the type 0xC5, the op, target, tag and address of
+the request in the same places, and the status in bits [39:36]. The second
+beat holds the read data in bits [31:0] for a read with status 0, and zero
+otherwise.
+
+======  ===============  ======================================================
+Code    Status           Cause
+======  ===============  ======================================================
+0       ok
+1       bad type         type is not 0xC5; nothing else is looked at
+2       bad op           op is neither 1 nor 2
+3       bad target       target above 8
+4       bad address      no register at addr, or a write to a read-only one
+5       reset            the core domain was reset while the request was open
+======  ===============  ======================================================
+
+A request with status 1 to 4 has no effect.
+
+5.2 Registers
+-------------
+
+The port registers (targets 0 to 7) are listed below. Counters marked RC
+stop at their maximum and are cleared by a write of any value.
+
+=========  ============  ====  ========  ==============================================
+Address    Name          Type  Reset     Description
+=========  ============  ====  ========  ==============================================
+0x000      THRESHOLD     RW    0x10000   [27:0] migration threshold in bytes
+0x001      IDLE_CYCLES   RW    64        [15:0] idle time of a dedicated queue; a
+                                         value below 4 is stored as 4
+0x008      DEQ_DROPPED   RC    0         [31:0] dropped dequeue events
+0x009      UNTRACKED     RC    0         [31:0] descriptors with no entry
+0x00A      POOL_FREE     RO    DQ        [4:0] free dedicated queues
+0x00B      HOLD          RO    0         [DQ-1:0] hold bits
+0x020+q    DEPTH         RO    0         [15:0] depth of queue q, for q below 8 + DQ
+=========  ============  ====  ========  ==============================================
+
+The top registers (target 8) are listed below.
+
+=========  ============  ====  ==========  ============================================
+Address    Name          Type  Reset       Description
+=========  ============  ====  ==========  ============================================
+0x000      EPOCH_CYCLES  RW    850000      [31:0] core cycles between epoch ticks, 0
+                                           for none
+0x001      ID            RO    0x0E010810  [31:16] 0x0E01, [15:8] ports, [7:0] DQ
+0x010+p    MIGRATIONS    RC    0           [31:0] allocations of port p
+0x018+p    RECLAIMS      RC    0           [31:0] reclaims of port p
+=========  ============  ====  ==========  ============================================
+
+5.3 Register ring
+-----------------
+
+The ring message is internal to the pipe. It is listed because the partition
+has it on its pins.
+
+==========  ======  ==========================================================
+Bits        Name    Description
+==========  ======  ==========================================================
+[50]        write   1 for a write
+[49]        done    Set by the port that served the message
+[48]        error   Set with done when the address is not served
+[47:44]     hop     Ports still to pass before the target
+[43:32]     addr    Register address
+[31:0]      data    Write data, or read data once done
+==========  ======  ==========================================================
+
+A port that receives a message with ``done`` clear and ``hop`` zero serves
+it and sets ``done``. Otherwise it decrements ``hop`` while ``done`` is clear.
+Every message passes all eight ports, one cycle each, and returns to the top.
+
+6. Resets
+=========
+
+6.1 Core domain
+---------------
+
+``core_rst_n`` must be held low for at least 160 core cycles with
+``core_clk`` running, because each port clears its nine memories one row a
+cycle. Counting E0 as the first ``core_clk`` rising edge that samples
+``core_rst_n`` high, descriptors and dequeue events sampled at E0 and E1 are
+ignored, and those sampled at E2 and later are processed.
+
+While the core domain is in reset:
+
+* descriptors and dequeue events are ignored, ``desc_out_valid`` and
+  ``hold_mask`` are low,
+* the tables, maps, depth and drain counters, pools and port registers return
+  to their reset values, and so do the top registers and statistics,
+* ``mgmt_in_ready`` is low, and a request that has been accepted and not yet
+  answered gets a response with status 5 (reset),
+* both sides of the two crossing FIFOs are reset.
+
+The queue manager must be reset or flushed together with the core domain
+(Integration Notes, section 2).
+
+6.2 Management domain
+---------------------
+
+While ``mgmt_rst_n`` is low the management side, the two crossing FIFOs and
+``mgmt_in_ready`` are reset, and ``mgmt_out_valid`` is low. A request that
+was open gets no response, and a response that the ring returns for it later
+is discarded. Descriptors, dequeue events, the tables and every register keep
+working and keep their values. After the reset ``mgmt_in_ready`` stays low
+until the core side holds no request from before the reset. The first request
+beat accepted after a reset may be presented in the first cycle in which
+``mgmt_in_ready`` is high.

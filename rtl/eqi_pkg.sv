@@ -87,6 +87,42 @@ package eqi_pkg;
     logic [RING_DATA_W-1:0] data;
   } ring_msg_t;
 
+  // ---------------------------------------------------------------- management packets
+  typedef struct packed {
+    logic [7:0]             pkt_type;
+    logic [3:0]             op;
+    logic [3:0]             target;
+    logic [7:0]             tag;
+    logic [3:0]             status;
+    logic [23:0]            unused;
+    logic [RING_ADDR_W-1:0] addr;
+  } mgmt_header_t;
+
+  // crossing FIFO words
+  typedef struct packed {
+    logic                   write;
+    logic [3:0]             target;
+    logic [RING_ADDR_W-1:0] addr;
+    logic [RING_DATA_W-1:0] data;
+  } mgmt_req_t;
+
+  typedef struct packed {
+    logic                   error;
+    logic [RING_DATA_W-1:0] data;
+  } mgmt_resp_t;
+
+  localparam int MGMT_REQ_W        = $bits(mgmt_req_t);
+  localparam int MGMT_RESP_W       = $bits(mgmt_resp_t);
+
+  // ---------------------------------------------------------------- top registers
+  localparam logic [RING_ADDR_W-1:0] ADDR_EPOCH_CYCLES = 12'h000;
+  localparam logic [RING_ADDR_W-1:0] ADDR_ID           = 12'h001;
+  localparam logic [RING_ADDR_W-1:0] ADDR_MIGRATIONS   = 12'h010;
+  localparam logic [RING_ADDR_W-1:0] ADDR_RECLAIMS     = 12'h018;
+
+  localparam logic [31:0] EPOCH_CYCLES_RESET = 32'd850000;
+  localparam logic [31:0] TOP_ID             = {16'h0E01, 8'(PORTS), 8'(DEDICATED_QUEUES)};
+
   // ---------------------------------------------------------------- scan
   localparam int PORT_SCAN_CHAINS  = 8;
   localparam int TOP_SCAN_CHAINS   = 6;

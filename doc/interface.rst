@@ -191,7 +191,7 @@ are kept. Which of the descriptors within 8 cycles of a tick are counted in
 the old epoch is not specified, so a test that depends on it leaves 16 idle
 cycles on each side of the tick. Writing ``EPOCH_CYCLES`` restarts the epoch
 timer, and the first tick follows ``EPOCH_CYCLES`` cycles after the write
-reaches the top.
+is performed at the top. A value of 1 gives a tick in every cycle.
 
 4.3 Migration
 -------------
@@ -339,13 +339,21 @@ Code    Status           Cause
 5       reset            the core domain was reset while the request was open
 ======  ===============  ======================================================
 
-A request with status 1 to 4 has no effect.
+A request with status 1 to 4 has no effect. Status 1 is checked before 2,
+and 2 before 3. The response data beat is zero for every write.
+
+A request is open from the cycle in which its header beat is accepted until
+its response header is loaded. A core reset seen in that window answers it
+with status 5, even where a response is already on its way. A write whose data
+beat follows the core reset still has that beat accepted, so the packet ends
+as usual, and is answered with status 5 without being performed.
 
 5.2 Registers
 -------------
 
 The port registers (targets 0 to 7) are listed below. Counters marked RC
-stop at their maximum and are cleared by a write of any value.
+stop at their maximum and are cleared by a write of any value. A clear and an
+increment in the same cycle leave the counter at zero.
 
 =========  ============  ====  ========  ==============================================
 Address    Name          Type  Reset     Description

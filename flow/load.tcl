@@ -1,0 +1,51 @@
+# ============================================================================
+# load.tcl
+# Reads technology, libraries and the design of one stage
+# ============================================================================
+# Sourced at the start of every stage. The design comes from FLOW_NETLIST
+# (first stage) or FLOW_INPUT (a database of the stage before).
+
+source $::env(TECH_TCL)
+set_thread_count $::env(THREADS)
+set level $::env(FLOW_LEVEL)
+set output $::env(FLOW_OUTPUT)
+file mkdir [file dirname $output]
+
+# ---------------------------------------------------------------- views
+# FLOW_CORNERS names the corners of the session (ss alone unless a stage asks
+# for more). A hardened partition enters the top by its abstract and its
+# timing view of each corner, FLOW_BLOCK_VIEWS.lef and FLOW_BLOCK_VIEWS_CORNER.lib.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss"}]
+set block_views [expr {[info exists ::env(FLOW_BLOCK_VIEWS)] ? $::env(FLOW_BLOCK_VIEWS) : ""}]
+
+foreach lef [concat $tech(lef) $tech(macro_lef)] { read_lef $lef }
+if {$block_views ne ""} { read_lef $block_views.lef }
+
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+  set libs [concat $tech(lib,$corner) $tech(macro_lib)]
+  if {$block_views ne ""} { lappend libs ${block_views}_$corner.lib }
+  set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach lib $libs { read_liberty {*}$options $lib }
+}
+
+# ---------------------------------------------------------------- design
+if {[info exists ::env(FLOW_INPUT)]} {
+  read_db $::env(FLOW_INPUT)
+} else {
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+}
+
+read_sdc $::env(FLOW_SDC)
+source $tech(rc)
+set_dont_use $tech(dont_use)
+
+# ---------------------------------------------------------------- routing layers
+# Placement judges congestion from global routes, so the layers hold from the
+# first stage that has tracks.
+source [file join [file dirname [info script]] $level settings.tcl]
+if {[info exists ::env(FLOW_INPUT)]} {
+  set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
+  set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
+}

@@ -1,0 +1,292 @@
+..
+   ============================================================================
+   plan.rst
+   Design plan: function, pipeline, clocks, floorplan
+   ============================================================================
+
+===========================
+Mudstone-EQI Design Plan
+===========================
+
+1. Design
+=========
+
+Mudstone-EQI is the egress elephant-queue isolator of one eight-port pipe of
+a 51.2 Tb/s switch. For each port it counts bytes per flow in a 1,024-entry
+heavy-hitter table, moves a flow whose count in the current epoch reaches a
+threshold from its class queue to a dedicated queue taken from a pool, and
+holds that queue at the queue manager until the older descriptors of the
+class queue have left. Idle dedicated queues are returned to the pool in
+least recently used order.
+
+The design is built on the ASAP7 PDK as one top level, ``eqi_top``, and one
+hardened partition, ``eqi_port``, which is placed eight times
+(``u_port0`` to ``u_port7``). Each partition holds nine
+``fakeregfile_128x64`` two-port macros, 72 in the pipe. The core clock runs
+at 850 MHz, so each port takes one descriptor and one dequeue event every
+cycle (850 Mdesc/s against 595 Mp/s for minimum-size 400G traffic).
+
+What is seen at the pins and in the registers is specified in the Mudstone-EQI
+Interface Specification. This plan gives the internal organisation, the
+clocks, the floorplan and the budgets from which both levels are built.
+
+2. Partition
+============
+
+2.1 Units
+---------
+
+The partition contains the units below, one module per file.
+
+==================  ==================  =====================================================
+Unit                Module              Function
+==================  ==================  =====================================================
+Port registers      ``eqi_port``        Input and output registers, reset and memory clear
+Heavy-hitter table  ``eqi_hh_table``    Four-way lookup, bypass, byte-count add, victim, write-back
+Queue map           ``eqi_queue_map``   Entry-to-queue lanes, forwarding of later writes, egress
+Migration           ``eqi_migrate``     Pool, owner table, drain counters, hold bits
+Queue depth         ``eqi_depth``       8 + ``DEDICATED_QUEUES`` depth counters
+Reclaim             ``eqi_reclaim``     Idle timers, LRU order, revert of the owner's lane
+Ring node           ``eqi_ring_node``   Configuration and status registers of the port
+Wrappers            ``eqi_sram_2p``,    The macro, the kit clock gate and the synchronizer
+                    ``eqi_clock_gate``,
+                    ``eqi_sync``
+==================  ==================  =====================================================
+
+2.2 Memories
+------------
+
+The table has 256 sets of four ways. Way w of the sets whose bit 7 is b is
+held in macro (w, b) at row ``set[6:0]``, so one lookup reads four macros, one
+from each way. An entry is one 64-bit word laid out as below.
+
+==========  =========  ==================================================
+Bits        Field      Description
+==========  =========  ==================================================
+[0]         valid      Entry in use
+[24:1]      signature  ``hash[31:8]`` of the flow
+[27:25]     class      Class queue of the flow
+[55:28]     count      Bytes in the current epoch, saturating
+[56]        qvalid     The entry was given a dedicated queue
+[61:57]     qindex     Index d of that queue
+[63:62]     -          Written as zero
+==========  =========  ==================================================
+
+The queue pointer counts only while the owner table (flip-flops, one entry
+index per dedicated queue) names the entry. The queue-map macro holds one
+8-bit lane per entry. Row ``set[7:1]`` holds the lanes of two sets, with lane
+``{set[0], way}``, so the map row of a set is read in the same cycle as the
+table. The macros have no reset. While ``core_rst_n`` is low every partition
+writes zero to one row of all nine macros in each cycle, so the reset must
+last at least 128 cycles at the partition. With the synchronizer and the
+distribution register ahead of it, 160 cycles at the pins leaves a margin of
+29 cycles.
+
+Epochs are held in a 256-bit register of per-set flags, cleared by the epoch
+tick. A descriptor that finds its set's flag clear reads all four counts as
+zero, writes the count fields of all four ways under the write mask (one write
+to each of the four macros) and sets the flag. The tick also zeroes the counts
+held between RD and UPD, the bypass register included.
+
+2.3 Pipeline
+------------
+
+One descriptor and one dequeue event enter each port in every cycle, and
+nothing stalls. The stages below are counted from the cycle in which the top
+samples the descriptor.
+
+=====  =========  ================  ==================================================
+Cycle  Stage      Where             Work
+=====  =========  ================  ==================================================
+0      IN_T       top, south strip  Top input register
+1      IN_P       partition         Input register, drives the read addresses
+2      RD         macros            Four table macros and the map macro sample the set
+3      RDQ        partition         Read data registered, older writes merged,
+                                    threshold minus length formed
+4      UPD        partition         Sums and threshold tests beside the match, bypass,
+                                    hit or victim, allocation, writes issued
+5      MAP/OUT_P  partition         Lane select, map forwarding, egress field, depth,
+                                    drain copy, hold next state, output register
+6      OUT_T      top, north strip  Top output register
+=====  =========  ================  ==================================================
+
+A descriptor on the input pins in cycle 0 is on the output pins in cycle 7,
+one cycle inside the limit of 8.
+
+The macros sample a table write one cycle after UPD, and a read that meets a
+write returns the old word. A descriptor one to three cycles behind an update
+of its set must therefore be given that update. The two- and three-cycle
+cases are merged into the read data at RDQ, so only the update of the
+immediately preceding descriptor is bypassed inside UPD. This loop is the
+critical path of the partition. For each way, after the bypass select, the
+sum of count and length and the test of count against threshold minus length
+are computed beside the signature and class match, and the match only selects
+among results already computed. The minimum-count victim comparison runs
+beside them as well.
+
+Dequeue events pass the same input registers, are decoded once in a
+registered stage in cycle 2, and act on the depth and drain counters in
+cycle 3.
+
+2.4 Queue-map forwarding
+------------------------
+
+Map writes come from UPD (migration and eviction) and from reclaim (revert to
+the class queue). A descriptor is given every map write that its own read did
+not see, including a write sampled by the macro in the same cycle as the read,
+until it leaves MAP. A migration write is given only to its trigger and the
+descriptors behind it, because older descriptors of the flow stay in the class
+queue and are counted in the drain copy. A revert is given to every descriptor
+that has not left MAP in the cycle in which reclaim decided, the one in MAP
+included.
+
+The map has one write port. A write from UPD has priority. A revert that
+loses the port waits in a register and is forwarded like a map write until it
+is written. It is cancelled when UPD rewrites the same lane, and its queue
+returns to the pool once, after the revert is written or cancelled.
+
+2.5 Victims, idle queues and reclaim
+------------------------------------
+
+An owner whose queue is idle is a victim by count like any other entry. The
+descriptor in MAP has already been counted but has not yet incremented the
+depth of its queue, so a queue whose owner entry was hit by the descriptor now
+in MAP counts as busy. That hit is registered at UPD, so victim selection adds
+only a compare within the set.
+
+Reclaim runs whenever the pool is empty. It keeps a true LRU order of the
+dedicated queues, in which allocation and sending a descriptor count as use,
+and returns the least recently used idle queue.
+
+3. Top
+======
+
+The top holds the port registers of the pipeline (IN_T in the south strip and
+OUT_T in the north strip, about 1,900 flip-flops), the management decoder and
+responder on ``mgmt_clk``, two Gray-coded asynchronous FIFOs between the
+clocks, the register ring master, the epoch timer and the per-port migration
+and reclaim counters. The ring runs on ``core_clk`` through the partitions in
+the order 0 to 7 and back to the master. A ring message addresses a port by a
+hop count, so every partition is identical. The top has no macros of its own.
+
+4. Clocks, resets and test
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. Both clocks are asynchronous to each other.
+
+============  ==========  ======  ===============================================
+Clock         Period      Mode    Domain
+============  ==========  ======  ===============================================
+``core_clk``  1.176 ns    func    Partitions, every macro port, core side of the top
+``mgmt_clk``  2.0 ns      func    Management decoder, responder and FIFO sides
+both          10 ns       shift   Scan shift, ``scan_en`` held at 1
+============  ==========  ======  ===============================================
+
+Every crossing goes through the two-flop synchronizer ``eqi_sync`` or through
+a Gray-coded FIFO whose pointers cross through it.
+
+4.2 Resets
+----------
+
+Each reset input is synchronized in its own domain and is synchronous inside
+it, because the kit's scan flip-flops have no asynchronous reset. Each
+partition takes ``core_rst_n`` from a register of the top, so that it leaves
+reset in the cycle in which the first accepted descriptor reaches its input
+register. A reset of one domain alone resets both sides of each crossing FIFO.
+The behaviour at the pins is given in the Interface Specification, section 6.
+
+4.3 Scan and clock gating
+-------------------------
+
+Every flip-flop is a scan flip-flop. Chains are stitched by location after
+the first global placement, one clock domain a chain, with eight chains in
+each partition and six chains of the top's own (five on ``core_clk`` and one
+on ``mgmt_clk``). Clock gates are kit cells behind ``eqi_clock_gate``, with
+the test enable tied to ``scan_en``. They gate register groups of eight bits
+or more that share an enable.
+
+5. Floorplan
+============
+
+5.1 Die
+-------
+
+The die is a 2:1 rectangle with the partitions in two rows of four and 10 um
+channels. Column c (west to east) holds port c in the south row (orientation
+R0) and port 7 - c in the north row (MY), so the ring runs east along the
+south row and west along the north row. A strip along the south edge holds
+the input registers, one along the north edge the output registers, and a
+west strip the management logic.
+
+For a partition w wide and h high, with 10 um channels, a 20 um west strip
+and a 10 um east margin, the die is 4w + 60 wide. A 2:1 die then needs the
+south and north strips to add up to 20 + 2(w - h). Where that would leave
+either strip below 10 um, the west strip grows by 4(h - w) instead.
+
+5.2 Partition
+-------------
+
+The partition is a rectangle at 53% starting utilization, fixed at RTL
+freeze. The table macros stand as two blocks of 2 x 2 at the west and east
+edges (ways 0 and 1 west, ways 2 and 3 east), with a pin channel between the
+columns of each block and every pin facing the centre. The map macro stands at
+the north of the centre beside the MAP logic. The UPD logic sits in the
+centre, the input logic in the south band and the output logic in the north
+band. Descriptor and dequeue pins are on the south edge and output pins on the
+north edge, in the order of the die's pins below or above them. The ring enters
+on the west edge and leaves on the east edge.
+
+5.3 Layers and power
+--------------------
+
+Partitions route on M1 to M6 with their power pins on M6. The top routes on
+M1 to M7 and has its mesh on M8 and M9. The chip reserves one third of the M7
+tracks over the whole block, so the top uses two of every three M7 tracks
+(pitch 0.064 um, about 1,040 free tracks over a 100 um column). M6 and M8
+both run horizontally, so vertical M7 straps over each partition, on the
+top's share of M7 tracks, join the M8 mesh to the partitions' M6 pins. They
+are charged to the M7 crossing budget, about a tenth of the free tracks. The
+north row's inputs and the south row's outputs cross the other row on M7,
+about 240 wires a column.
+
+The static IR-drop limit of 2.5% of the supply is shared as 1.0% in the
+partition and 1.5% at the top, whose share includes the M8 to M6 via stacks.
+The top is fed from bump points on M9 at a 50 um pitch.
+
+6. Timing budgets
+=================
+
+Port budgets count from the mean clock arrival at the registers, so one
+balanced ``core_clk`` tree serves the top's registers, with its port registers
+within 5% of the period of their mean. The partitions' clock pins are driven
+early by the partition's own insertion delay, budgeted at 250 ps at SS, so
+that top and partition registers see one arrival.
+
+The top's port budgets are listed below as the delay outside the block.
+
+=====================  ========  ====================================
+Interface              Budget    Register inside the top
+=====================  ========  ====================================
+``desc_in_*``          470 ps    IN_T in the south strip
+``deq_in_*``           530 ps    IN_T in the south strip
+``desc_out_*``         590 ps    OUT_T in the north strip
+``hold_mask``          530 ps    OUT_T in the north strip
+``mgmt_*``             1.1 ns    Management logic in the west strip
+=====================  ========  ====================================
+
+7. Verification
+===============
+
+The self-checking testbench of the top is written from the Interface
+Specification, tests every partition where it stands, and compares each
+output descriptor, its egress field and the hold mask in every cycle with a
+reference model of the specification. A queue-manager model serves the
+queues, honours the hold mask and checks that every flow leaves in order. One
+run is a sustained workload at one descriptor and one dequeue per port per
+cycle, which measures the rate and latency and gives the activity for power.
+
+The migration, drain, hold and reclaim protocol and the table pipeline are
+model-checked in two small Murphi models (``make model``).

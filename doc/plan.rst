@@ -38,20 +38,20 @@ clocks, the floorplan and the budgets from which both levels are built.
 
 The partition contains the units below, one module per file.
 
-==================  ==================  =====================================================
-Unit                Module              Function
-==================  ==================  =====================================================
-Port registers      ``eqi_port``        Input and output registers, reset and memory clear
-Heavy-hitter table  ``eqi_hh_table``    Four-way lookup, bypass, byte-count add, victim, write-back
-Queue map           ``eqi_queue_map``   Entry-to-queue lanes, forwarding of later writes, egress
-Migration           ``eqi_migrate``     Pool, owner table, drain counters, hold bits
-Queue depth         ``eqi_depth``       8 + ``DEDICATED_QUEUES`` depth counters
-Reclaim             ``eqi_reclaim``     Idle timers, LRU order, revert of the owner's lane
-Ring node           ``eqi_ring_node``   Configuration and status registers of the port
-Wrappers            ``eqi_sram_2p``,    The macro, the kit clock gate and the synchronizer
-                    ``eqi_clock_gate``,
-                    ``eqi_sync``
-==================  ==================  =====================================================
+==================  ====================  ============================================================
+Unit                Module                Function
+==================  ====================  ============================================================
+Port registers      ``eqi_port``          Input and output registers, reset and memory clear
+Heavy-hitter table  ``eqi_hh_table``      Four-way lookup, bypass, byte-count add, victim, write-back
+Queue map           ``eqi_queue_map``     Entry-to-queue lanes, forwarding of later writes, egress
+Migration           ``eqi_migrate``       Pool, owner table, drain counters, hold bits
+Queue depth         ``eqi_depth``         8 + ``DEDICATED_QUEUES`` depth counters
+Reclaim             ``eqi_reclaim``       Idle timers, LRU order, revert of the owner's lane
+Ring node           ``eqi_ring_node``     Configuration and status registers of the port
+Wrappers            ``eqi_sram_2p``       The two-port macro
+                    ``eqi_clock_gate``    The kit clock gate
+                    ``eqi_sync``          Two-flop synchronizer
+==================  ====================  ============================================================
 
 2.2 Memories
 ------------
@@ -83,10 +83,16 @@ distribution register ahead of it, 160 cycles at the pins leaves a margin of
 29 cycles.
 
 Epochs are held in a 256-bit register of per-set flags, cleared by the epoch
-tick. A descriptor that finds its set's flag clear reads all four counts as
-zero, writes the count fields of all four ways under the write mask (one write
-to each of the four macros) and sets the flag. The tick also zeroes the counts
-held between RD and UPD, the bypass register included.
+tick. The flag is read at RD and set at UPD. A descriptor that finds its set's
+flag clear is marked first of its epoch. Its read counts are zeroed before the
+merge at RDQ, so the merge and the bypass still apply on top, and at UPD it
+writes the count fields of all four ways under the write mask (one write to
+each of the four macros) and sets the flag. The tick zeroes the counts held in
+the RDQ and UPD registers and in the table-write registers, and marks every
+descriptor between RD and UPD as first. Several descriptors marked first can
+be in flight at once, and each writes all four counts from its own view.
+Setting the flag at RD instead loses the count of a descriptor that is
+between RD and UPD at the tick (section 7.2).
 
 2.3 Pipeline
 ------------
@@ -140,10 +146,15 @@ queue and are counted in the drain copy. A revert is given to every descriptor
 that has not left MAP in the cycle in which reclaim decided, the one in MAP
 included.
 
-The map has one write port. A write from UPD has priority. A revert that
-loses the port waits in a register and is forwarded like a map write until it
-is written. It is cancelled when UPD rewrites the same lane, and its queue
-returns to the pool once, after the revert is written or cancelled.
+The map has one write port. A write from UPD has priority. The revert
+register is loaded in the cycle in which reclaim decides, and the owner is
+cleared in that cycle. The revert is forwarded like a map write until it is
+written in the first later cycle in which UPD makes no map write, and no new
+reclaim is decided while it waits. It is cancelled when UPD rewrites the same
+lane, the decision cycle included, and its queue returns to the pool in the
+cycle after the revert is written or cancelled. A reclaim and an eviction of
+the same owner in one cycle both return the queue in the same cycle, so it is
+returned once.
 
 2.5 Victims, idle queues and reclaim
 ------------------------------------
@@ -280,6 +291,9 @@ Interface              Budget    Register inside the top
 7. Verification
 ===============
 
+7.1 Testbench
+-------------
+
 The self-checking testbench of the top is written from the Interface
 Specification, tests every partition where it stands, and compares each
 output descriptor, its egress field and the hold mask in every cycle with a
@@ -288,5 +302,67 @@ queues, honours the hold mask and checks that every flow leaves in order. One
 run is a sustained workload at one descriptor and one dequeue per port per
 cycle, which measures the rate and latency and gives the activity for power.
 
+7.2 Model checking
+------------------
+
 The migration, drain, hold and reclaim protocol and the table pipeline are
-model-checked in two small Murphi models (``make model``).
+model-checked in two small Murphi models, run by ``make model`` outside CI.
+The first model takes each descriptor in one step and checks the messages
+between the port and a queue-manager model. The second model steps the
+pipeline cycle by cycle, with the table and map macros, the merge at RDQ, the
+bypass at UPD, map forwarding by kind of write and the epoch flags, and holds
+every stage against a sequential reference. The results with the design as
+specified are listed below.
+
+==============  =========  ==========  =======================================
+Model           States     Time        Properties
+==============  =========  ==========  =======================================
+``migrate``     837,714    29 s        Flow order at the queue manager, one
+                                       owner per queue, pooled queue empty and
+                                       unowned, drain within the class depth,
+                                       hold released, no deadlock
+``pipeline``    2,455,823  82 s        Merged and bypassed view equal to the
+                                       sequential table at UPD, egress equal to
+                                       the sequential map at MAP, flow order,
+                                       owners and lanes in agreement
+==============  =========  ==========  =======================================
+
+``make model-cases`` turns off one rule at a time, and each run fails as
+listed below. Each counterexample is also a testbench case.
+
+=======================  ===================================================
+Rule turned off          Counterexample
+=======================  ===================================================
+Class in the match       Two classes of one hash share an entry. The
+                         migration drains the empty queue of the second class,
+                         so the first class overtakes its own older packets.
+Busy after a hit         A tick zeroes the counts while a descriptor of an idle
+                         owner is in MAP. The owner loses the tie and is
+                         evicted, and the descriptor lands in a pooled queue.
+Same-cycle forwarding    A descriptor whose map read meets the migration write
+                         goes to the class queue after the drain copy and
+                         overtakes the trigger.
+Migration only to        An older descriptor in MAP is given the migration
+younger descriptors      write and reaches the queue before its owner and hold.
+Allocation as use        With the pool empty, reclaim takes a queue in the
+                         cycle after its allocation.
+Tick zeroes in flight    The descriptor behind the tick takes the old epoch's
+                         count through the bypass.
+First-of-epoch marking   A descriptor between RD and UPD at the tick does not
+                         set the flag, and the next one zeroes its count.
+=======================  ===================================================
+
+Both models are cut to the smallest size at which requests collide. The
+protocol model has one set of two ways, three flows (two of them sharing a
+hash), two class queues, two dedicated queues, lengths of 1 and 2, a
+threshold of 2 and 2-bit counts. It has no pipeline timing, no epoch ticks and
+no resets, its idle timer is a flag that may rise at any time, and it holds at
+most four descriptors in flight. The pipeline model has one set, one class
+queue, lengths of 1, at most three descriptors in the pipeline and the queue
+manager together, fixed queue-manager latency and no resets. Neither model
+drops a dequeue event for an empty queue. Both treat it as an error.
+
+A revert waits while UPD writes the map in every cycle. Only migrations and
+evictions of idle owners write a lane that is not already the class queue, so
+a new entry whose victim owned no queue leaves the map alone, and a revert
+waits at most one cycle behind a migration.

@@ -1,0 +1,92 @@
+..
+   ============================================================================
+   design_review.rst
+   Review findings on the plan and what covers them
+   ============================================================================
+
+==============================
+Mudstone-EQI Design Review
+==============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the budgets. The
+table below lists each fault that was shown with a failing case, its
+severity, the fix now in the Design Plan and the Interface Specification, and
+the test or run that covers it. Testbench runs are named by their plusargs
+(``test=migration``), and Murphi counterexamples by the rule that
+``make model-cases`` turns off.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix                                         Covered by
+====  =====================================  ========  ==========================================  ==========================================
+O1    A descriptor whose map read is         serious   Every map write that a descriptor's read    ``test=migration`` (one flow on every
+      sampled with the migration write                 did not see is forwarded to it, same-cycle  cycle across a migration, order checked
+      took the old lane and overtook the               writes included, until it leaves MAP        at the queue-manager model); model rule
+      trigger                                                                                      same-cycle forwarding
+O2    An older descriptor took the new       serious   A migration write is forwarded only to its  ``test=migration`` and ``test=reclaim``
+      queue before its hold, and a revert              trigger and younger descriptors, a revert   (a descriptor of the flow in every stage);
+      missed the descriptor in MAP                     to every descriptor not yet sent            model rule migration only to younger
+O3    A queue just allocated looked idle     serious   Allocation counts as use, and the idle      ``test=reclaim`` (pool empty, one queue
+      and was reclaimed at once                        count is never below 4                      freed, immediate migration); model rule
+                                                                                                   allocation as use
+O4    The hold bit reached the pins one      moderate  The hold output register loads from the     Every run (assertion that no descriptor
+      cycle after the first descriptor                 next state of the hold bits                 leaves for a queue before its hold bit)
+O5    Epoch tags wrapped at full rate and    serious   Per-set epoch flags cleared by the tick;    ``test=epoch`` (full rate across many
+      an old count came back                           the tick also zeroes counts in flight       ticks with a quiet flow near the
+                                                                                                   threshold); model rules tick zeroes in
+                                                                                                   flight, first-of-epoch marking
+L1    A reset of the management domain       serious   Only a core reset ignores descriptors and   ``test=mgmt_reset`` (reset in mid-traffic,
+      alone dropped descriptors                        dequeue events                              descriptor and beat in the first cycle
+                                                                                                   after)
+L2    Dequeue events after a core reset      serious   Counters stop at zero, such events are      ``test=core_reset`` (reset in mid-traffic,
+      wrapped the counters and held a                  dropped and counted, the queue manager is   then dequeue events for queues at zero)
+      queue for good                                   reset with the core domain
+L3    Same as O3                             serious   As O3                                       As O3
+L4    Same as O5                             serious   As O5                                       As O5
+L5    Four idle owners closed a set to new   moderate  An owner of an idle queue is a victim by    ``test=reclaim`` (four idle owners in one
+      heavy flows                                      count, and its queue returns to the pool    set and a new heavy flow)
+L6    A dedicated queue above 16 had no      moderate  The hold mask is ``DEDICATED_QUEUES``       Lint and elaboration at 12, 16 and 24
+      hold bit                                         bits a port                                 queues
+L7    A ring write to the map bypassed the   moderate  The ring reaches registers only             Register map, Interface Specification
+      pool, drain and hold                                                                         section 5.2; ``test=registers``
+B1    The latency was 8 cycles, with no      serious   MAP loads the partition output register     ``test=workload`` (FIGURE latency_cycles,
+      reserve                                          directly, so the latency is 7               goal at most 8)
+B2    The UPD loop did not close at SS       serious   Sums and threshold tests are computed       Placed timing of ``eqi_port`` at SS in
+                                                       beside the match, which only selects        the trial-netlist run record
+B3    The plan fixed no clock structure      moderate  One balanced top tree, partition clock      Flat timing across the hierarchy (first
+      across the levels                                pins driven early by a 250 ps budget        full pass, not yet run)
+B4    Partition M6 pins could not meet the   moderate  Vertical M7 straps over each partition      Power grid of the top; grid and ir in the
+      top's M8 mesh                                    join M8 to M6                               first full pass, not yet run
+B5    The west-strip rule failed for wider   moderate  Strips sized by 20 + 2(w - h), else the     Floorplan check script in CI
+      partitions                                       west strip grows
+====  =====================================  ========  ==========================================  ==========================================
+
+2. Second review
+================
+
+A second reading of the plan found the cases below. Each was turned into a
+test or check and run on the design.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix or outcome                              Covered by
+====  =====================================  ========  ==========================================  ==========================================
+S1    A new flow evicts an idle owner while  serious   A queue whose owner was hit by the          ``test=reclaim`` (second review case 1);
+      that owner's packet is in MAP, so the            descriptor now in MAP counts as busy        model rule busy after a hit
+      packet lands in a pooled queue
+S2    Reclaim and an eviction both need the  serious   UPD has priority, the revert waits in a     ``test=reclaim`` (second review case 2)
+      map's single write port in one cycle             register, is forwarded, and is cancelled
+                                                       when UPD rewrites its lane
+S3    The top's IR-drop check had no         serious   The top's drop analysis takes each          ``grid`` and ``ir`` of ``eqi_top`` in the
+      current for the partitions                       partition's power from its own signed-off   first full pass, not yet run
+                                                       run
+S4    After a management reset an old        serious   The ring master drops responses to          ``test=mgmt_reset`` (a read of port 7 cut
+      response answered a new request                  requests from before the reset, and         by a two-cycle reset)
+                                                       ``mgmt_in_ready`` stays low until none is
+                                                       left
+S5    One hash in two classes shared an      serious   The class is part of the stored signature   ``test=migration`` (review case 5); model
+      entry, and a migration drained the               and of the match                            rule class in the match
+      wrong class queue
+====  =====================================  ========  ==========================================  ==========================================

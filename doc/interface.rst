@@ -31,7 +31,7 @@ internal pipeline is described in the Mudstone-EQI Design Plan.
 
 Port p (0 to 7) uses bit slice p of each bus, for example
 ``desc_in_data[96*p+95:96*p]``. The table below lists the ports of
-``eqi_top``. ``DQ`` is ``DEDICATED_QUEUES`` (16).
+``eqi_top``. ``DQ`` is ``DEDICATED_QUEUES`` (24).
 
 ======================  ====  ===========  ==========  =====================================
 Port                    Dir   Width        Clock       Description
@@ -227,8 +227,8 @@ and a dequeue event of that queue decrements it.
 A dedicated queue is idle when all of the following hold:
 
 * its depth is zero and its hold bit is clear,
-* it has been neither allocated nor sent a descriptor in the last
-  ``IDLE_CYCLES`` cycles (``IDLE_CYCLES`` is never below 4),
+* more than ``IDLE_CYCLES`` cycles have passed since it was last allocated
+  or sent a descriptor (``IDLE_CYCLES`` is never below 4),
 * no descriptor that hit its owner entry is between the table update and
   the output register.
 
@@ -241,8 +241,19 @@ when the reclaim is decided is sent to the class queue, so no descriptor is
 ever sent to a queue that has been returned. ``reclaim_pulse`` is high for
 one cycle when the queue is back in the pool.
 
-A queue returned by eviction (section 4.1) or by reclaim is free for
-allocation from the following cycle. A queue never has two owners.
+A queue returned by eviction (section 4.1) is free for allocation from the
+cycle after the eviction. A reclaim decided in cycle D takes the queue from
+its owner in D, and its revert of the owner's map lane is written in the first
+cycle after D in which no migration or eviction of an idle owner writes the
+map. The queue is free from the cycle after the revert is written, so at the
+earliest in D + 2. A migration or new entry that rewrites the owner's lane
+first cancels the revert, and the queue is then free from the cycle after the
+cancelling write. No new reclaim is decided while a revert waits, and
+``reclaim_pulse`` is high in the first cycle in which the queue is free. A
+queue never has two owners.
+
+A reclaim decision, like the victim choice, is made in the UPD cycle (t + 4 of
+section 4.6).
 
 4.6 Timing seen at the pins
 ---------------------------
@@ -375,7 +386,7 @@ Address    Name          Type  Reset       Description
 =========  ============  ====  ==========  ============================================
 0x000      EPOCH_CYCLES  RW    850000      [31:0] core cycles between epoch ticks, 0
                                            for none
-0x001      ID            RO    0x0E010810  [31:16] 0x0E01, [15:8] ports, [7:0] DQ
+0x001      ID            RO    0x0E010818  [31:16] 0x0E01, [15:8] ports, [7:0] DQ
 0x010+p    MIGRATIONS    RC    0           [31:0] allocations of port p
 0x018+p    RECLAIMS      RC    0           [31:0] reclaims of port p
 =========  ============  ====  ==========  ============================================

@@ -7,7 +7,7 @@ package eqi_pkg;
 
   // ---------------------------------------------------------------- sizing
   localparam int PORTS             = 8;
-  localparam int DEDICATED_QUEUES  = 16;
+  localparam int DEDICATED_QUEUES  = 24;
   localparam int CLASS_QUEUES      = 8;
   localparam int QUEUES            = CLASS_QUEUES + DEDICATED_QUEUES;
   localparam int QNUM_W            = 5;

@@ -147,7 +147,7 @@ endef
 # The top places the partition by its abstract and slow-corner timing view.
 
 PORT_VIEWS := $(FLOW_DIR)/eqi_port/abstract
-PORT_VIEW_FILES := $(PORT_VIEWS)/eqi_port.lef $(PORT_VIEWS)/eqi_port_ss.lib $(PORT_VIEWS)/eqi_port_ff.lib
+PORT_VIEW_FILES := $(PORT_VIEWS)/eqi_port.lef $(PORT_VIEWS)/eqi_port_ss.lib $(PORT_VIEWS)/eqi_port_tt.lib $(PORT_VIEWS)/eqi_port_ff.lib
 
 $(eval $(call level_stages,eqi_port,,))
 $(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(PORT_VIEWS)/eqi_port,$(PORT_VIEW_FILES)))
@@ -159,7 +159,7 @@ $(FLOW_DIR)/eqi_port/abstract.hash: $(FLOW_DIR)/eqi_port/5_dpl.odb flow/abstract
 
 $(PORT_VIEW_FILES) &: $(FLOW_DIR)/eqi_port/abstract.hash
 	mkdir -p $(PORT_VIEWS)
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  env $(eqi_port_ENV) FLOW_CORNERS=$$corner SDC_FOR_VIEWS=1 FLOW_INPUT=$(FLOW_DIR)/eqi_port/5_dpl.odb \
 	    FLOW_OUTPUT=$(PORT_VIEWS)/abstract FLOW_VIEWS=$(PORT_VIEWS) \
 	    $(PNR) flow/abstract.tcl > $(PORT_VIEWS)_$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)_$$corner.log; exit 1; }; \

@@ -31,7 +31,7 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "eqi_port"
 lef  = "build/flow/eqi_port/abstract/eqi_port.lef"
 gds  = "build/flow/eqi_port/final.gds"
-lib  = { slow = "build/flow/eqi_port/abstract/eqi_port_ss.lib", fast = "build/flow/eqi_port/abstract/eqi_port_ff.lib" }
+lib  = { slow = "build/flow/eqi_port/abstract/eqi_port_ss.lib", typical = "build/flow/eqi_port/abstract/eqi_port_tt.lib", fast = "build/flow/eqi_port/abstract/eqi_port_ff.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

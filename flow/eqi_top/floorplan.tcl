@@ -139,7 +139,11 @@ proc place_by_x {wanted edge layer} {
   }
 }
 
-set widths {desc_in_data 96 deq_in_data 20 desc_out_data 104 hold_mask 16}
+# Each bus carries eight equal slices, one a port.
+set widths {}
+foreach bus {desc_in_data deq_in_data desc_out_data hold_mask} {
+  lappend widths $bus [expr {[llength [get_ports "$bus\[*\]"]] / 8}]
+}
 set south {}
 set north {}
 for {set port 0} {$port < 8} {incr port} {

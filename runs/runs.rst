@@ -1,0 +1,23 @@
+..
+   ============================================================================
+   runs.rst
+   Table of layout runs
+   ============================================================================
+
+===========
+Layout runs
+===========
+
+Each run that decided something has a record beside this table. Slacks are at
+SS with 5% OCV and the specification's uncertainties. Hold is at FF. Area is
+the standard-cell area without taps.
+
+=====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
+Run    Level     Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Record
+=====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
+r01    eqi_port  placement   +62.2      0         +5.4       -         -      2,763.6      r01_trial_placement
+r01    eqi_top   placement   +135.0     0         +4.7       -         -      2,309.1      r01_trial_placement
+=====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
+
+Overflow and DRC counts need global and detailed routing, which r01 did not
+run. Hold is with ideal clocks.

@@ -331,8 +331,9 @@ Bits        Name    Description
 ==========  ======  ==========================================================
 
 A write (type 0xC5, op 2) has a second beat whose bits [31:0] are the data;
-bits [63:32] are ignored. Every other header, malformed ones included, is a
-packet of one beat.
+bits [63:32] are ignored. This holds whatever its target and address, so a
+write with a bad target or address is two beats long. Every other header,
+malformed ones included, is a packet of one beat.
 
 The response header has the type 0xC5, the op, target, tag and address of
 the request in the same places, and the status in bits [39:36]. The second
@@ -415,6 +416,11 @@ Every message passes all eight ports, one cycle each, and returns to the top.
 6. Resets
 =========
 
+Each reset input is synchronized by two flip-flops of its own clock. A domain
+is in reset from the second rising edge of its clock that samples its reset
+input low, and leaves reset as given below for each domain. Transfers that
+complete on the pins before the domain is in reset complete normally.
+
 6.1 Core domain
 ---------------
 
@@ -440,10 +446,11 @@ The queue manager must be reset or flushed together with the core domain
 6.2 Management domain
 ---------------------
 
-While ``mgmt_rst_n`` is low the management side, the two crossing FIFOs and
-``mgmt_in_ready`` are reset, and ``mgmt_out_valid`` is low. A request that
-was open gets no response, and a response that the ring returns for it later
-is discarded. Descriptors, dequeue events, the tables and every register keep
+While the management domain is in reset the management side, the two
+crossing FIFOs and ``mgmt_in_ready`` are reset, and ``mgmt_out_valid`` is
+low. A request that is open when the domain enters reset gets no response,
+or no further beat of a response whose header has already moved, and a
+response that the ring returns for it later is discarded. Descriptors, dequeue events, the tables and every register keep
 working and keep their values. After the reset ``mgmt_in_ready`` stays low
 until the core side holds no request from before the reset. The first request
 beat accepted after a reset may be presented in the first cycle in which

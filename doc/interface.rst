@@ -336,9 +336,9 @@ write with a bad target or address is two beats long. Every other header,
 malformed ones included, is a packet of one beat.
 
 The response header has the type 0xC5, the op, target, tag and address of
-the request in the same places, and the status in bits [39:36]. The second
-beat holds the read data in bits [31:0] for a read with status 0, and zero
-otherwise.
+the request in the same places, the status in bits [39:36] and zero in bits
+[35:12]. The second beat holds the read data in bits [31:0] for a read with
+status 0, and is zero in every other bit and case.
 
 ======  ===============  ======================================================
 Code    Status           Cause
@@ -365,7 +365,8 @@ as usual, and is answered with status 5 without being performed.
 
 The port registers (targets 0 to 7) are listed below. Counters marked RC
 stop at their maximum and are cleared by a write of any value. A clear and an
-increment in the same cycle leave the counter at zero.
+increment in the same cycle leave the counter at zero. Bits outside a
+register's field read as zero and are ignored when written.
 
 =========  ============  ====  ========  ==============================================
 Address    Name          Type  Reset     Description
@@ -430,13 +431,16 @@ cycle. Counting E0 as the first ``core_clk`` rising edge that samples
 ``core_rst_n`` high, descriptors and dequeue events sampled at E0 and E1 are
 ignored, and those sampled at E2 and later are processed.
 
+The output registers are cleared at the first edge after the domain enters
+reset, so ``desc_out_valid`` and ``hold_mask`` are low from that edge on.
 While the core domain is in reset:
 
 * descriptors and dequeue events are ignored, ``desc_out_valid`` and
   ``hold_mask`` are low,
 * the tables, maps, depth and drain counters, pools and port registers return
   to their reset values, and so do the top registers and statistics,
-* ``mgmt_in_ready`` is low, and a request that has been accepted and not yet
+* ``mgmt_in_ready`` is low, except to take the data beat of a write whose
+  header was accepted, and a request that has been accepted and not yet
   answered gets a response with status 5 (reset),
 * both sides of the two crossing FIFOs are reset.
 

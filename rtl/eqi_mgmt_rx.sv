@@ -46,7 +46,9 @@ module eqi_mgmt_rx
   logic         bad_op;
   logic         bad_target;
   logic         good_read;
-  logic         good_write;
+  logic         write_header;
+  logic         held_bad_target;
+  logic         ready;
   logic         aborted;
   logic         header_clk;
 
@@ -60,7 +62,11 @@ module eqi_mgmt_rx
   assign bad_op     = (header.op != OP_READ) && (header.op != OP_WRITE);
   assign bad_target = header.target > TARGET_TOP;
   assign good_read  = !bad_type && !bad_op && !bad_target && (header.op == OP_READ);
-  assign good_write = !bad_type && !bad_op && !bad_target && (header.op == OP_WRITE);
+
+  // A write is two beats whatever its target, so a bad target is answered
+  // after its data beat.
+  assign write_header    = !bad_type && (header.op == OP_WRITE);
+  assign held_bad_target = hdr_target > TARGET_TOP;
 
   // ---------------------------------------------------------------- state
   always_comb begin
@@ -68,7 +74,7 @@ module eqi_mgmt_rx
     case (state)
       RX_IDLE: begin
         if (header_beat) begin
-          state_next = good_write ? RX_DATA : RX_OPEN;
+          state_next = write_header ? RX_DATA : RX_OPEN;
         end
       end
       RX_DATA: begin
@@ -100,15 +106,19 @@ module eqi_mgmt_rx
   // the packet ends where the requester expects.
   always_ff @(posedge mgmt_clk) begin
     if (!rst_n) begin
-      mgmt_in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       case (state_next)
-        RX_IDLE: mgmt_in_ready <= link_up && req_ready;
-        RX_DATA: mgmt_in_ready <= core_rst_n;
-        default: mgmt_in_ready <= 1'b0;
+        RX_IDLE: ready <= link_up && req_ready;
+        RX_DATA: ready <= core_rst_n;
+        default: ready <= 1'b0;
       endcase
     end
   end
+
+  // Gated with the reset, because the register clears one edge after the
+  // domain enters reset and would take one more beat there.
+  assign mgmt_in_ready = ready && rst_n;
 
   // core reset between a write's header and data beats
   always_ff @(posedge mgmt_clk) begin
@@ -136,7 +146,7 @@ module eqi_mgmt_rx
 
   // ---------------------------------------------------------------- request to the core
   // A read is sent with its header beat, a write with its data beat.
-  assign req_valid = (header_beat && good_read) || (data_beat && !aborted);
+  assign req_valid = (header_beat && good_read) || (data_beat && !aborted && !held_bad_target);
 
   always_comb begin
     req_word.write = state == RX_DATA;
@@ -157,14 +167,16 @@ module eqi_mgmt_rx
     if (!rst_n) begin
       issue <= 1'b0;
     end else begin
-      issue <= (header_beat && !good_write) || data_beat;
+      issue <= (header_beat && !write_header) || data_beat;
     end
   end
 
   always_ff @(posedge mgmt_clk) begin
     issue_local <= !req_valid;
-    if (data_beat) begin
+    if (data_beat && aborted) begin
       issue_status <= STATUS_RESET[2:0];
+    end else if (data_beat) begin
+      issue_status <= STATUS_BAD_TARGET[2:0];
     end else if (bad_type) begin
       issue_status <= STATUS_BAD_TYPE[2:0];
     end else if (bad_op) begin

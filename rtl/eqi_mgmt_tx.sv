@@ -87,11 +87,13 @@ module eqi_mgmt_tx
   assign done = (state == TX_BODY) && mgmt_out_ready;
 
   // ---------------------------------------------------------------- status and read data
+  // A core reset seen before a local answer is loaded also gives status 5,
+  // as it does for a request sent to the core.
   always_comb begin
-    if (state == TX_IDLE) begin
-      status = issue_status;
-    end else if (!core_rst_n) begin
+    if (!core_rst_n) begin
       status = STATUS_RESET[2:0];
+    end else if (state == TX_IDLE) begin
+      status = issue_status;
     end else if (resp_word.error) begin
       status = STATUS_BAD_ADDR[2:0];
     end else begin
@@ -140,7 +142,9 @@ module eqi_mgmt_tx
     end
   end
 
-  assign mgmt_out_valid = state[1];
+  // Gated with the reset, because the state clears one edge after the domain
+  // enters reset. One more beat could move there, a lone data beat among them.
+  assign mgmt_out_valid = state[1] && rst_n;
   assign mgmt_out_data  = {PKT_TYPE_CONFIG & {8{out_header}}, out_fields, 1'b0, out_status, 4'b0, out_low};
 
 endmodule

@@ -62,7 +62,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=registers",
@@ -72,7 +72,8 @@
       "+test=mgmt_reset",
       "+test=core_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3 +idle=8"
     ],
     "timescale": "1ns/1ps"
   },

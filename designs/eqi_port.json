@@ -50,7 +50,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
@@ -61,7 +61,8 @@
       "+test=mgmt_reset",
       "+test=core_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3 +idle=8"
     ],
     "timescale": "1ns/1ps"
   },

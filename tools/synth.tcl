@@ -44,7 +44,8 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $out/stages
 
 # ---------------------------------------------------------------- results
 report_results                   > $out/results.rpt

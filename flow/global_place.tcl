@@ -16,3 +16,4 @@ report_tns
 
 write_db  $output.odb
 write_def $output.def
+write_verilog $output.v

@@ -1,0 +1,182 @@
+# ============================================================================
+# Makefile
+# Flow, continuous integration and sign-off of Mudstone-EQI
+# ============================================================================
+
+SHELL := /bin/bash
+
+BUILD        ?= build
+CI_DIR       ?= $(BUILD)/ci
+SELFTEST_DIR ?= $(BUILD)/selftest
+SIGNOFF      ?= signoff
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+include model/model.mk
+include tests/selftest.mk
+
+# The testbench's make include is not yet in every checkout.
+-include tb/bench.mk
+ifneq ($(wildcard tb/bench.mk),)
+-include tools/sim.mk
+endif
+
+.DEFAULT_GOAL := place
+.PHONY: check signoff model clean
+
+# The placed netlist is written with its database.
+$(FLOW_DIR)/eqi_port/3_gpl.v: $(FLOW_DIR)/eqi_port/3_gpl.odb ;
+
+# ============================================================================
+# Checks shared by CI and sign-off
+# ============================================================================
+
+# $(call verdict,command,log,accepted last lines): the command must exit 0
+# and end on one of the accepted lines.
+define verdict
+mkdir -p $(dir $(2)); \
+$(1) 2>&1 | tee $(2); status=$${PIPESTATUS[0]}; \
+last=$$(grep -v '^[[:space:]]*$$' $(2) | tail -1); \
+case "$$last" in $(3)) accepted=1 ;; *) accepted=0 ;; esac; \
+if [ $$status -ne 0 ] || [ $$accepted -ne 1 ]; then echo "verdict: exit $$status on '$$last'"; exit 1; fi
+endef
+
+# $(call layout_checks,level): both modes, as each reads its own branch of
+# the constraints
+define layout_checks
+mkdir -p $(CI_DIR)/checks; status=0; \
+for mode in func shift; do \
+  log=$(CI_DIR)/checks/$(1)_$$mode.log; \
+  env $($(1)_ENV) SIGNOFF_MODE=$$mode FLOW_INPUT=$(FLOW_DIR)/$(1)/3_gpl.odb \
+    FLOW_OUTPUT=$(CI_DIR)/checks/$(1)_$$mode $(PNR) flow/checks.tcl > $$log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|checks:|       )' $$log || tail -20 $$log; \
+done; \
+exit $$status
+endef
+
+# $(call floorplan_check,level,placed DEF,start DEF,layout scripts)
+floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level $(1) \
+                  --tech $(TECH_DIR)/tech.mk --limits signoff/$(1).limits.toml --flow $(4) --placed $(2) \
+                  $(if $(filter eqi_port,$(1)),--start $(3),--lef $(PORT_VIEWS)/eqi_port.lef)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# make check runs each step in a make of its own, goes on past a failure and
+# ends with the count. A step gets at most CI_STEP_LIMIT seconds, and none
+# starts after CI_TIME_LIMIT, which stays under the CI job's own limit. The
+# mutants check fails for as long as the testbench does;
+# CI_SIGNOFF_CHECKS=lock,design,bench leaves it out.
+
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_STEP_LIMIT     ?= 3600
+CI_TIME_LIMIT     ?= 10200
+CI_STEPS          ?= signoff-port signoff-top flow-port layout-port equiv early-port \
+                     flow-top layout-top early-top floorplan-port floorplan-top selftest
+
+check:
+	@mkdir -p $(CI_DIR); : > $(CI_DIR)/steps.txt; passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; start=$$SECONDS; \
+	  limit=$$(( $(CI_TIME_LIMIT) - SECONDS < $(CI_STEP_LIMIT) ? $(CI_TIME_LIMIT) - SECONDS : $(CI_STEP_LIMIT) )); \
+	  if [ $$limit -gt 0 ] && timeout $$limit $(MAKE) --no-print-directory -j1 ci-$$step; then \
+	    passed=$$((passed + 1)); result=PASS; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; failures="$$failures $$step"; \
+	  fi; \
+	  printf '==== %s %s, %d s\n' $$result $$step $$((SECONDS - start)) | tee -a $(CI_DIR)/steps.txt; \
+	done; \
+	echo "==== steps"; cat $(CI_DIR)/steps.txt; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------- sign-off, sources only
+.PHONY: ci-signoff-port ci-signoff-top
+ci-signoff-port:
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff-port,$(CI_DIR)/signoff-port.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
+
+ci-signoff-top:
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
+
+# ---------------------------------------------------------------- partition through global placement
+.PHONY: ci-flow-port ci-layout-port ci-equiv
+ci-flow-port: eqi_port-gpl
+
+ci-layout-port: eqi_port-gpl
+	@$(call layout_checks,eqi_port)
+
+ci-equiv: equiv
+
+# ---------------------------------------------------------------- early sign-off of each placed level
+EARLY_PORT ?= $(FLOW_DIR)/eqi_port/5_dpl.def
+EARLY_TOP  ?= $(FLOW_DIR)/eqi_top/5_dpl.def
+
+.PHONY: ci-early-port ci-early-top
+ci-early-port: eqi_port-dpl
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --early $(EARLY_PORT) -j $(THREADS) \
+	  --out $(CI_DIR)/early-port,$(CI_DIR)/early-port.log,"SIGNOFF PARTIAL"*)
+
+ci-early-top: eqi_top-dpl
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --early $(EARLY_TOP) -j $(THREADS) \
+	  --out $(CI_DIR)/early-top,$(CI_DIR)/early-top.log,"SIGNOFF PARTIAL"*)
+
+# ---------------------------------------------------------------- top through placement
+.PHONY: ci-flow-top ci-layout-top
+ci-flow-top: eqi_top-dpl
+
+ci-layout-top: eqi_top-gpl
+	@$(call layout_checks,eqi_top)
+
+# ---------------------------------------------------------------- floorplan and scan rules
+.PHONY: ci-floorplan-port ci-floorplan-top ci-selftest
+ci-floorplan-port: eqi_port-dpl
+	@$(call floorplan_check,eqi_port,$(FLOW_DIR)/eqi_port/5_dpl.def,$(FLOW_DIR)/eqi_port/2_pdn.def,flow) \
+	  2>&1 | grep -v '^\[INFO\|^\[WARNING ORD-0039\|^read \|generated-by'; exit $${PIPESTATUS[0]}
+
+ci-floorplan-top: eqi_top-dpl
+	@$(call floorplan_check,eqi_top,$(FLOW_DIR)/eqi_top/5_dpl.def,,flow) \
+	  2>&1 | grep -v '^\[INFO\|^\[WARNING ORD-0039\|^read \|generated-by'; exit $${PIPESTATUS[0]}
+
+ci-selftest: check-selftest
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Whole runs of both levels, one at a time, then the project's own scripts.
+# The flow ends at placement for now, so the runs find no routed layout or
+# GDS and this target fails; only SIGNOFF PASS counts here.
+
+SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift reset-unknowns flat-timing
+
+signoff: place eqi_port-abstract
+	@passed=0; failed=0; \
+	for item in $(SIGNOFF_ITEMS); do \
+	  if $(MAKE) --no-print-directory -j1 signoff-$$item; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "==== FAIL $$item"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_ITEMS))
+signoff-eqi_port signoff-eqi_top: signoff-%:
+	@$(call verdict,$(SIGNOFF) run signoff/$*.toml -j $(THREADS),$(BUILD)/signoff/$*.log,"SIGNOFF PASS"*)
+
+signoff-floorplan-port: ci-floorplan-port
+signoff-floorplan-top: ci-floorplan-top
+
+# Scripts that sign-off needs and the project has not written yet
+signoff-scan-shift signoff-reset-unknowns signoff-flat-timing:
+	@echo "$(@:signoff-%=%): no script yet"; exit 1
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+clean: $(if $(wildcard tb/bench.mk),bench-clean)
+	rm -rf $(TECH_DIR) $(FLOW_DIR) $(CI_DIR) $(SELFTEST_DIR) $(BUILD)/signoff $(MODEL_DIR)

@@ -265,7 +265,12 @@ about 240 wires a column.
 
 The static IR-drop limit of 2.5% of the supply is shared as 1.0% in the
 partition and 1.5% at the top, whose share includes the M8 to M6 via stacks.
-The top is fed from bump points on M9 at a 50 um pitch.
+The top is fed from bump points on M9 at a 50 um pitch. The top's drop
+analysis must carry the current of the eight partitions, not only that of its
+own cells. Each partition is drawn at its M6 supply pins with the power of its
+own signed-off run, the nine macros at 1.2 mW each included, and the top's
+drop check fails when a partition run is missing. The eight partitions draw
+about 72 x 1.2 mW for the macros alone.
 
 6. Timing budgets
 =================

@@ -92,7 +92,7 @@ the RDQ and UPD registers and in the table-write registers, and marks every
 descriptor between RD and UPD as first. Several descriptors marked first can
 be in flight at once, and each writes all four counts from its own view.
 Setting the flag at RD instead loses the count of a descriptor that is
-between RD and UPD at the tick (section 7.2).
+between RD and UPD at the tick (section 8.2).
 
 2.3 Pipeline
 ------------
@@ -237,11 +237,23 @@ and a 10 um east margin, the die is 4w + 60 wide. A 2:1 die then needs the
 south and north strips to add up to 20 + 2(w - h). Where that would leave
 either strip below 10 um, the west strip grows by 4(h - w) instead.
 
+The partition at 24 dedicated queues is 100.44 x 102.6 um. Because it is
+taller than wide, the south and north strips stay at their least, 10.032 and
+10.512 um after rounding to the track and row grids, and the west strip grows
+to 29.808 um. The east margin is 11.016 um, the column channels are 10.152 um
+and the row channel 10.776 um, which puts every partition's origin on the
+site, track and strap grids. The die is 473.04 x 236.52 um. The south strip
+holds 960 input registers, the north strip 1,032 output registers and the
+west strip 240 management registers.
+
 5.2 Partition
 -------------
 
 The partition is a rectangle at 53% starting utilization, fixed at RTL
-freeze. The table macros stand as two blocks of 2 x 2 at the west and east
+freeze. It is sized from synthesis, with its height a multiple of 5.4 um, so
+that the M6 supply pins of both rows lie under the top's M8 straps, and its
+width 0.216 um over a multiple of 0.432 um, so that the M5 pins of a mirrored
+copy stay on the top's M5 tracks. The table macros stand as two blocks of 2 x 2 at the west and east
 edges (ways 0 and 1 west, ways 2 and 3 east), with a pin channel between the
 columns of each block and every pin facing the centre. The map macro stands at
 the north of the centre beside the MAP logic. The UPD logic sits in the
@@ -262,6 +274,16 @@ top's share of M7 tracks, join the M8 mesh to the partitions' M6 pins. They
 are charged to the M7 crossing budget, about a tenth of the free tracks. The
 north row's inputs and the south row's outputs cross the other row on M7,
 about 240 wires a column.
+
+The partition's grid has M1 and M2 rails, M5 straps (0.12 um, each net every
+2.7 um) that cross the macros and join their M4 rails, and M6 straps
+(0.288 um, each net every 5.4 um) that are its supply pins. The top has M7
+straps of one track on its own share only, each net every 1.92 um, M8 straps
+(1.6 um) every 5.4 um, each over a partition supply pin of its own net so
+that every M7 strap joins M8 to M6 by a plain via stack, and M9 straps
+(1.6 um, each net every 12.48 um), which are its supply pins. Bumps stand on
+a 50 um pitch, VDD and VSS in a checkerboard, and each feeds the M9 straps of
+its net under its 16 um pad.
 
 The static IR-drop limit of 2.5% of the supply is shared as 1.0% in the
 partition and 1.5% at the top, whose share includes the M8 to M6 via stacks.
@@ -293,10 +315,68 @@ Interface              Budget    Register inside the top
 ``mgmt_*``             1.1 ns    Management logic in the west strip
 =====================  ========  ====================================
 
-7. Verification
+The partition is timed on its own, with budgets derived from the top's. A
+path that crosses the partition edge has one period less the setup
+uncertainty, 1,176 - 35 = 1,141 ps, between its two registers. The budget of
+a partition input is the time spent outside it: the clock-to-output of the
+sending register and the top's wiring up to the pin. The budget of an output
+is the top's wiring from the pin and the setup of the receiving register.
+The table below gives the split. Every minimum delay is zero, because each
+side keeps its own hold.
+
+=====================================  ==================================  =======  =======
+Partition ports                        Far end                             Outside  Inside
+=====================================  ==================================  =======  =======
+``desc_in_*``, ``deq_in_*``            Top input register, south strip     500 ps   641 ps
+``desc_out_*``, ``hold_mask``          Top output register, north strip    500 ps   641 ps
+``ring_in_*``                          Neighbour's ring output             590 ps   551 ps
+``ring_out_*``                         Neighbour's ring input              691 ps   450 ps
+``core_rst_n``, ``epoch_tick``         Top register beside the partition   500 ps   641 ps
+``migrate_pulse``, ``reclaim_pulse``   Statistics counters, west end       700 ps   441 ps
+``scan_*`` in func                     Top pins                            500 ps   641 ps
+Every port in shift                    Top pins, with 1.0 ns of wiring     4.0 ns   6.0 ns
+=====================================  ==================================  =======  =======
+
+The 500 ps outside covers the far row: the north row's inputs cross the south
+row on M7 (about 115 um with repeaters and the register's clock-to-output,
+some 200 ps), and the south row's outputs cross the north row alike. For the
+ring, with S from the sender's register to its pin, W across the 10 um
+channel and R from the receiver's pin to its register, S + W + R = 1,141 ps.
+With S = 450 ps, W = 140 ps and R = 551 ps, the input budget is S + W = 590 ps
+and the output budget W + R = 691 ps. The statistics pulses travel up to the
+die's width to the counters in the west strip, so the top keeps 700 ps for
+them.
+
+Crossings between ``core_clk`` and ``mgmt_clk`` are bounded by a maximum
+delay of one core period without clock latency, and their hold checks are
+removed. There are no clock groups. Each level has one constraint file for
+both modes, selected by the mode name.
+
+7. Sizes
+========
+
+The table below gives the sizes counted at the first synthesis and at
+placement (run r01). The number of dedicated queues was set to 24, the value
+from 12 to 24 that comes nearest the planned 23,000 cells a partition.
+
+==============================  ===========  ===========  ===========
+Item                            Planned      Synthesis    Placement
+==============================  ===========  ===========  ===========
+Partition cells (no taps)       23,000       17,541       18,546
+Partition registers             -            3,291        3,291
+Top's own cells (no taps)       14,000       7,418        14,521
+Pipe cells with taps            198,000      -            about 190,300
+Partition outline               100 x 100    -            100.44 x 102.6 um
+Die                             460 x 230    -            473.04 x 236.52 um
+==============================  ===========  ===========  ===========
+
+The top's placed count includes the buffers that repair adds on its long
+wires between the strips and the partition pins.
+
+8. Verification
 ===============
 
-7.1 Testbench
+8.1 Testbench
 -------------
 
 The self-checking testbench of the top is written from the Interface
@@ -307,7 +387,7 @@ queues, honours the hold mask and checks that every flow leaves in order. One
 run is a sustained workload at one descriptor and one dequeue per port per
 cycle, which measures the rate and latency and gives the activity for power.
 
-7.2 Model checking
+8.2 Model checking
 ------------------
 
 The migration, drain, hold and reclaim protocol and the table pipeline are

@@ -85,7 +85,25 @@ registers:
 The UPD loop is not among the ten worst paths. Both levels are inside the
 5% target (WNS no worse than -59 ps) with margin.
 
-5. Not checked
+5. Rerun on the final RTL
+=========================
+
+Both levels were placed again after the management path was fixed (a write to
+a bad target framed as two beats, ready and valid gated by the synchronized
+reset) and after the synthesis began writing its stages for the equivalence
+check. The partition came out identical. The top's figures moved as listed
+below.
+
+=========================  =============  =============
+Figure                     eqi_top, r01   eqi_top, rerun
+=========================  =============  =============
+Placed cells (no taps)     14,323         14,521
+SLVT share of instances    2.7%           3.0%
+Setup WNS at SS            +135.0 ps      +126.8 ps
+Hold WNS at FF (ideal)     +4.7 ps        +3.0 ps
+=========================  =============  =============
+
+6. Not checked
 ==============
 
 The clock tree, the 250 ps partition insertion budget, routing, extraction,

@@ -17,6 +17,7 @@ Run    Level     Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 r01    eqi_port  placement   +62.2      0         +5.4       -         -      2,763.6      r01_trial_placement
 r01    eqi_top   placement   +135.0     0         +4.7       -         -      2,309.1      r01_trial_placement
+r01    eqi_top   placement   +126.8     0         +3.0       -         -      2,318.6      r01_trial_placement
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not

@@ -83,16 +83,17 @@ distribution register ahead of it, 160 cycles at the pins leaves a margin of
 29 cycles.
 
 Epochs are held in a 256-bit register of per-set flags, cleared by the epoch
-tick. The flag is read at RD and set at UPD. A descriptor that finds its set's
-flag clear is marked first of its epoch. Its read counts are zeroed before the
-merge at RDQ, so the merge and the bypass still apply on top, and at UPD it
-writes the count fields of all four ways under the write mask (one write to
-each of the four macros) and sets the flag. The tick zeroes the counts held in
-the RDQ and UPD registers and in the table-write registers, and marks every
-descriptor between RD and UPD as first. Several descriptors marked first can
-be in flight at once, and each writes all four counts from its own view.
-Setting the flag at RD instead loses the count of a descriptor that is
-between RD and UPD at the tick (section 8.2).
+tick. A descriptor reads its set's flag at RD, together with a same-set
+descriptor at RDQ, and the flag is set when the descriptor reaches RDQ. A
+descriptor that finds the flag clear, or that is at RD in the cycle of a
+tick, is marked first of its epoch. At UPD it takes all four counts as zero,
+whatever the merge and the bypass give, and writes the count fields of all
+four ways under the write mask (one write to each of the four macros).
+Descriptors already at RDQ or UPD when the tick arrives are counted in the old
+epoch, and the first descriptor of the new epoch in their set overwrites
+their counts. This differs in form from the pipeline model, which sets the
+flag at UPD and marks the descriptors between RD and UPD at a tick as first
+(section 8.2).
 
 2.3 Pipeline
 ------------
@@ -436,6 +437,15 @@ Tick zeroes in flight    The descriptor behind the tick takes the old epoch's
 First-of-epoch marking   A descriptor between RD and UPD at the tick does not
                          set the flag, and the next one zeroes its count.
 =======================  ===================================================
+
+The pipeline model's epoch flag is set at UPD, and a tick marks every
+descriptor between RD and UPD as first of the new epoch. The RTL sets the flag
+at RDQ and leaves descriptors past RD at the tick in the old epoch, with the
+new epoch's first descriptor in the set overwriting their counts. The RTL's
+form is covered by the testbench (``test=epoch``, full rate across 20 ticks)
+and not by a model. Setting the flag at RD while marking only later
+descriptors, the form the model was first written in, loses the count of a
+descriptor between RD and UPD at the tick.
 
 Both models are cut to the smallest size at which requests collide. The
 protocol model has one set of two ways, three flows (two of them sharing a

@@ -457,7 +457,10 @@ queue, lengths of 1, at most three descriptors in the pipeline and the queue
 manager together, fixed queue-manager latency and no resets. Neither model
 drops a dequeue event for an empty queue. Both treat it as an error.
 
-A revert waits while UPD writes the map in every cycle. Only migrations and
-evictions of idle owners write a lane that is not already the class queue, so
-a new entry whose victim owned no queue leaves the map alone, and a revert
-waits at most one cycle behind a migration.
+A revert waits while UPD writes the map in every cycle. In the RTL only
+migrations and evictions of idle owners write the map, because a new entry
+whose victim owned no queue finds its lane already at the class queue. A
+migration takes the port at most every other cycle, and every eviction of an
+idle owner returns a queue to the pool, so a waiting revert never keeps the
+pool empty while flows wait to migrate. The pipeline model writes the lane of
+every new entry, which is stricter.

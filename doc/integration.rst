@@ -56,3 +56,12 @@ The port budgets in the Design Plan, section 6, are the delays outside the
 block, counted from the mean clock arrival at the block's port registers.
 Both clocks are asynchronous to each other and to the chip's other clocks.
 The management stream can be paused at any beat by either side.
+
+5. Scan
+=======
+
+``scan_en`` must be held low in function and high through a shift. In
+function the scan inputs are ignored and ``scan_out`` carries no function, so
+the chip must not capture ``scan_out`` outside a shift. The block's function
+constraints leave the setup of paths from ``scan_in`` and to ``scan_out``
+untimed for this reason, and the shift constraints time them at 10 ns.

@@ -14,10 +14,9 @@ is built on the ASAP7 PDK as the top level `eqi_top` with eight hardened
 
 Figures come from run r01 on the final RTL of commit `64275e2` (24 dedicated
 queues, see the record `runs/r01_trial_placement.rst`) and from the testbench
-on the same RTL. The
-design is **not signed off**: it has been placed but has no clock tree,
-routing or extraction yet, so the timing below is with ideal clocks at
-placement. Figures through the register file rest on its typical-only view
+on the same RTL. The design is **not signed off**: it has been placed but has
+no clock tree, routing or extraction yet, so the timing below is with ideal
+clocks at placement. Figures through the register file rest on its typical-only view
 and are estimates.
 
 | Target | Specification | Measured | Source |

@@ -51,12 +51,39 @@ module eqi_mgmt_rx
   logic         ready;
   logic         aborted;
   logic         header_clk;
+  logic         beat_valid;
+  logic [MGMT_W-1:0] beat_data;
+  logic         beat_clk;
+
+  // ---------------------------------------------------------------- input register
+  // Every accepted beat is registered before it is decoded, because the
+  // port budget leaves too little of the period for the decode and the
+  // request FIFO's write enable behind it.
+  assign accept = mgmt_in_valid && mgmt_in_ready;
+
+  always_ff @(posedge mgmt_clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  eqi_clock_gate u_beat_gate (
+    .clk         (mgmt_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= mgmt_in_data;
+  end
 
   // ---------------------------------------------------------------- beat decode
-  assign header      = mgmt_header_t'(mgmt_in_data);
-  assign accept      = mgmt_in_valid && mgmt_in_ready;
-  assign header_beat = accept && (state == RX_IDLE);
-  assign data_beat   = accept && (state == RX_DATA);
+  assign header      = mgmt_header_t'(beat_data);
+  assign header_beat = beat_valid && (state == RX_IDLE);
+  assign data_beat   = beat_valid && (state == RX_DATA);
 
   assign bad_type   = header.pkt_type != PKT_TYPE_CONFIG;
   assign bad_op     = (header.op != OP_READ) && (header.op != OP_WRITE);
@@ -103,9 +130,10 @@ module eqi_mgmt_rx
   // a cycle late. A beat taken in that cycle is answered with status 5,
   // because the same core reset or crossing reset is then already seen by
   // the responder. A write's data beat is still taken after a core reset, so
-  // the packet ends where the requester expects.
+  // the packet ends where the requester expects. Ready drops for the cycle
+  // after each accepted beat, while that beat is decoded.
   always_ff @(posedge mgmt_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || accept) begin
       ready <= 1'b0;
     end else begin
       case (state_next)
@@ -150,7 +178,7 @@ module eqi_mgmt_rx
 
   always_comb begin
     req_word.write = state == RX_DATA;
-    req_word.data  = mgmt_in_data[RING_DATA_W-1:0];
+    req_word.data  = beat_data[RING_DATA_W-1:0];
     if (state == RX_DATA) begin
       req_word.target = hdr_target;
       req_word.addr   = hdr_addr;

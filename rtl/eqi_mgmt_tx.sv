@@ -42,12 +42,12 @@ module eqi_mgmt_tx
   logic [RING_DATA_W-1:0] read_data;
   logic                   read_clk;
   logic                   load_header;
-  logic                   load_body;
   logic                   out_clk;
   logic                   read_ok;
-  logic                   out_header;
+  logic                   in_body;
   logic [15:0]            out_fields;
   logic [2:0]             out_status;
+  logic [RING_ADDR_W-1:0] out_addr;
   logic [RING_DATA_W-1:0] out_low;
 
   // ---------------------------------------------------------------- state
@@ -113,38 +113,35 @@ module eqi_mgmt_tx
   end
 
   // ---------------------------------------------------------------- output register
-  // Both beats come straight from registers to meet the port budget. Only
-  // the bits that differ between beats are stored. Status codes stop at 5,
-  // so status is carried in three bits and its top bit is wired to zero.
+  // The header fields are registered when the answer is known, and the data
+  // beat is selected from registers by the state, so that mgmt_out_ready
+  // reaches only the state register and no clock gate. Status codes stop at
+  // 5, so status is carried in three bits and its top bit is wired to zero.
   assign load_header = ((state == TX_IDLE) && issue && issue_local)
                     || ((state == TX_WAIT) && (!core_rst_n || resp_valid));
-  assign load_body   = (state == TX_HEAD) && mgmt_out_ready;
   assign read_ok     = (out_status == STATUS_OK[2:0]) && (hdr_op == OP_READ);
 
   eqi_clock_gate u_out_gate (
     .clk         (mgmt_clk),
-    .enable      (load_header || load_body),
+    .enable      (load_header),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (state == TX_HEAD) begin
-      out_header <= 1'b0;
-      out_fields <= '0;
-      out_status <= '0;
-      out_low    <= read_ok ? read_data : '0;
-    end else begin
-      out_header <= 1'b1;
-      out_fields <= {hdr_op, hdr_target, hdr_tag};
-      out_status <= status;
-      out_low    <= RING_DATA_W'(hdr_addr);
-    end
+    out_fields <= {hdr_op, hdr_target, hdr_tag};
+    out_status <= status;
+    out_addr   <= hdr_addr;
   end
+
+  // Outside the header beat the bus holds the data beat's form.
+  assign in_body = state != TX_HEAD;
+  assign out_low = in_body ? (read_ok ? read_data : '0) : RING_DATA_W'(out_addr);
 
   // Gated with the reset, because the state clears one edge after the domain
   // enters reset. One more beat could move there, a lone data beat among them.
   assign mgmt_out_valid = state[1] && rst_n;
-  assign mgmt_out_data  = {PKT_TYPE_CONFIG & {8{out_header}}, out_fields, 1'b0, out_status, 4'b0, out_low};
+  assign mgmt_out_data  = {PKT_TYPE_CONFIG & {8{!in_body}}, out_fields & {16{!in_body}}, 1'b0,
+                           out_status & {3{!in_body}}, 4'b0, out_low};
 
 endmodule

@@ -100,10 +100,13 @@ set_output_delay {*}$mgmt -max $budget(mgmt) $mgmt_outputs
 set_output_delay {*}$mgmt -min 0             $mgmt_outputs
 
 # ---------------------------------------------------------------- resets
-set_input_delay  {*}$core -max $budget(reset) [get_ports core_rst_n]
-set_input_delay  {*}$core -min 0              [get_ports core_rst_n]
-set_input_delay  {*}$mgmt -max $budget(reset) [get_ports mgmt_rst_n]
-set_input_delay  {*}$mgmt -min 0              [get_ports mgmt_rst_n]
+# The resets carry no port budget, so their delays count from the clock's
+# source. Counted from the mean arrival, the bound below would lose the tree's
+# whole latency, because it ignores the latency at the synchronizer.
+set_input_delay  -clock core_clk -max $budget(reset) [get_ports core_rst_n]
+set_input_delay  -clock core_clk -min 0              [get_ports core_rst_n]
+set_input_delay  -clock mgmt_clk -max $budget(reset) [get_ports mgmt_rst_n]
+set_input_delay  -clock mgmt_clk -min 0              [get_ports mgmt_rst_n]
 # Both resets are asynchronous and enter two-flop synchronizers: mgmt_rst_n
 # in its own domain, core_rst_n in both, as the crossing FIFOs reset on both
 # sides. The bound allows 1.0 ns of wire to the farthest synchronizer.

@@ -1,13 +1,13 @@
 # ============================================================================
 # abstract.tcl
-# Abstract and timing view of the placed partition
+# Abstract and timing view of the routed partition
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output.

@@ -22,6 +22,11 @@ eqi_port_RTL ?= $(RTL_FILES)
 eqi_top_RTL  ?= $(RTL_FILES)
 eqi_top_BLACKBOX := eqi_port
 
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+TECH_LYT       ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+TECH_GDS       ?= $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+tech_value      = $$(sed -n 's/^$(1) *= *//p' $(TECH_DIR)/tech.mk)
+
 # Partition outline in um (width height); empty sizes it from synthesis.
 eqi_port_OUTLINE ?=
 
@@ -130,7 +135,58 @@ $$($(1)_DIR)/reports/summary.txt: $$($(1)_DIR)/reports.hash
 	  || { tail -20 $$(@D)/image.log; exit 1; }
 	cat $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-repair $(1)-dpl $(1)-report
+# ---------------------------------------------------------------- clock tree
+$$($(1)_DIR)/6_cts.hash: $$($(1)_DIR)/5_dpl.odb flow/cts.tcl flow/gate.tcl flow/join_strips.tcl $$($(1)_COMMON) FORCE
+	$$(call hash,$$(filter-out FORCE,$$^))
+
+$$($(1)_DIR)/6_cts.odb: $$($(1)_DIR)/6_cts.hash
+	env $$($(1)_ENV) FLOW_CORNERS="ss ff" FLOW_INPUT=$$($(1)_DIR)/5_dpl.odb FLOW_OUTPUT=$$(basename $$@) \
+	  $$(PNR) flow/cts.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+
+# ---------------------------------------------------------------- global route
+$$($(1)_DIR)/7_grt.hash: $$($(1)_DIR)/6_cts.odb flow/global_route.tcl flow/gate.tcl flow/join_strips.tcl $$($(1)_COMMON) FORCE
+	$$(call hash,$$(filter-out FORCE,$$^))
+
+$$($(1)_DIR)/7_grt.odb: $$($(1)_DIR)/7_grt.hash
+	env $$($(1)_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$$($(1)_DIR)/6_cts.odb FLOW_OUTPUT=$$(basename $$@) \
+	  $$(PNR) flow/global_route.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+
+# ---------------------------------------------------------------- detailed route
+$$($(1)_DIR)/8_drt.hash: $$($(1)_DIR)/7_grt.odb flow/detail_route.tcl $$($(1)_COMMON) FORCE
+	$$(call hash,$$(filter-out FORCE,$$^))
+
+$$($(1)_DIR)/8_drt.odb: $$($(1)_DIR)/8_drt.hash
+	env $$($(1)_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$$($(1)_DIR)/7_grt.odb FLOW_OUTPUT=$$(basename $$@) \
+	  $$(PNR) flow/detail_route.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+
+# ---------------------------------------------------------------- routed repair
+$$($(1)_DIR)/9_eco.hash: $$($(1)_DIR)/8_drt.odb flow/eco.tcl flow/join_strips.tcl $$($(1)_COMMON) FORCE
+	$$(call hash,$$(filter-out FORCE,$$^))
+
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.hash
+	env $$($(1)_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$$($(1)_DIR)/8_drt.odb FLOW_OUTPUT=$$(basename $$@) \
+	  $$(PNR) flow/eco.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+
+# ---------------------------------------------------------------- final database, netlist, GDS
+$$($(1)_DIR)/final.hash: $$($(1)_DIR)/9_eco.odb flow/final.tcl flow/gds.py $$($(1)_COMMON) $(4) FORCE
+	$$(call hash,$$(filter-out FORCE,$$^))
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.hash
+	env $$($(1)_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$$($(1)_DIR)/9_eco.odb FLOW_OUTPUT=$$($(1)_DIR)/final \
+	  $$(PNR) flow/final.tcl > $$($(1)_DIR)/final.log 2>&1 || { tail -20 $$($(1)_DIR)/final.log; exit 1; }
+	$$(KLAYOUT_PYTHON) flow/gds.py --def $$($(1)_DIR)/final.def --top $(1) --lyt $$(TECH_LYT) \
+	  --lef $$(call tech_value,TECH_LEF_FILES) $$(call tech_value,TECH_MACRO_LEF) $(5) --gds $$(TECH_GDS) $(6) \
+	  --allow-empty 'fakeregfile_.*' --out $$@.new > $$($(1)_DIR)/gds.log 2>&1 || { cat $$($(1)_DIR)/gds.log; exit 1; }
+	mv $$@.new $$@
+	cat $$($(1)_DIR)/reports/final.txt
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-repair $(1)-dpl $(1)-report \
+        $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-final
+$(1)-cts:       $$($(1)_DIR)/6_cts.odb
+$(1)-grt:       $$($(1)_DIR)/7_grt.odb
+$(1)-drt:       $$($(1)_DIR)/8_drt.odb
+$(1)-eco:       $$($(1)_DIR)/9_eco.odb
+$(1)-final:     $$($(1)_DIR)/final.gds
 $(1)-synth:     $$($(1)_DIR)/synth/$(1).v
 $(1)-floorplan: $$($(1)_DIR)/1_floorplan.odb
 $(1)-pdn:       $$($(1)_DIR)/2_pdn.odb
@@ -149,18 +205,18 @@ endef
 PORT_VIEWS := $(FLOW_DIR)/eqi_port/abstract
 PORT_VIEW_FILES := $(PORT_VIEWS)/eqi_port.lef $(PORT_VIEWS)/eqi_port_ss.lib $(PORT_VIEWS)/eqi_port_tt.lib $(PORT_VIEWS)/eqi_port_ff.lib
 
-$(eval $(call level_stages,eqi_port,,))
-$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(PORT_VIEWS)/eqi_port,$(PORT_VIEW_FILES)))
+$(eval $(call level_stages,eqi_port,,,,,))
+$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(PORT_VIEWS)/eqi_port,$(PORT_VIEW_FILES),$(FLOW_DIR)/eqi_port/final.gds,$(PORT_VIEWS)/eqi_port.lef,$(FLOW_DIR)/eqi_port/final.gds))
 
 # ---------------------------------------------------------------- partition views
 # One session a corner.
-$(FLOW_DIR)/eqi_port/abstract.hash: $(FLOW_DIR)/eqi_port/5_dpl.odb flow/abstract.tcl $(eqi_port_COMMON) FORCE
+$(FLOW_DIR)/eqi_port/abstract.hash: $(FLOW_DIR)/eqi_port/final.gds flow/abstract.tcl $(eqi_port_COMMON) FORCE
 	$(call hash,$(filter-out FORCE,$^))
 
 $(PORT_VIEW_FILES) &: $(FLOW_DIR)/eqi_port/abstract.hash
 	mkdir -p $(PORT_VIEWS)
 	for corner in ss tt ff; do \
-	  env $(eqi_port_ENV) FLOW_CORNERS=$$corner SDC_FOR_VIEWS=1 FLOW_INPUT=$(FLOW_DIR)/eqi_port/5_dpl.odb \
+	  env $(eqi_port_ENV) FLOW_CORNERS=$$corner FLOW_CLOCKS_BUILT=1 SDC_FOR_VIEWS=1 FLOW_INPUT=$(FLOW_DIR)/eqi_port/final.odb \
 	    FLOW_OUTPUT=$(PORT_VIEWS)/abstract FLOW_VIEWS=$(PORT_VIEWS) \
 	    $(PNR) flow/abstract.tcl > $(PORT_VIEWS)_$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)_$$corner.log; exit 1; }; \
 	done
@@ -169,3 +225,5 @@ $(PORT_VIEW_FILES) &: $(FLOW_DIR)/eqi_port/abstract.hash
 eqi_port-abstract: $(PORT_VIEWS)/eqi_port.lef
 
 place: eqi_port-report eqi_top-report
+
+layout: eqi_port-final eqi_top-final

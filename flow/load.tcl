@@ -37,7 +37,11 @@ if {[info exists ::env(FLOW_INPUT)]} {
   link_design $level
 }
 
+# Behind the clock tree the port budgets count from its mean arrival.
+set clocks_built [expr {[info exists ::env(FLOW_CLOCKS_BUILT)] && $::env(FLOW_CLOCKS_BUILT)}]
+if {$clocks_built} { set ::clock_tree_built 1 }
 read_sdc $::env(FLOW_SDC)
+if {$clocks_built} { set_propagated_clock [all_clocks] }
 source $tech(rc)
 set_dont_use $tech(dont_use)
 

@@ -3,7 +3,8 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/eqi_top.limits.toml"
+# The bump feed points come from the power grid stage of the layout.
+include = ["signoff/eqi_top.limits.toml", "build/flow/eqi_top/power_sources.toml"]
 design  = "design.json"
 
 [files]

@@ -17,3 +17,24 @@ set settings(seed)             1
 # Eight chains, all on core_clk, from scan_in[i] on the west edge to
 # scan_out[i] on the east edge.
 set settings(chains)           {core_clk {0 1 2 3 4 5 6 7}}
+
+# ---------------------------------------------------------------- clock tree
+set settings(cts_max_skew)        40
+set settings(cts_cluster_size)    24
+set settings(cts_ndr)             root_only
+set settings(repair_setup_margin) 20
+set settings(repair_hold_margin)  10
+
+# ---------------------------------------------------------------- stage gates
+# Setup slack at SS that each stage must keep, in ps: at least the shift from
+# that stage to sign-off, derived in the Design Plan.
+set settings(margin,synth)        0
+set settings(margin,place)        20
+set settings(margin,cts)          10
+set settings(margin,grt)          5
+
+# ---------------------------------------------------------------- routed repair
+# Hold is kept 6 ps above zero, as a partition's hold reads a few ps worse in
+# the flat timing of the whole pipe than alone.
+set settings(eco_setup_margin)    10
+set settings(eco_hold_margin)     8

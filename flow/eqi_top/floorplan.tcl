@@ -103,6 +103,22 @@ for {set column 0} {$column < 4} {incr column} {
 }
 dict for {index inst} $ports { $inst setPlacementStatus FIRM }
 
+# The channels carry the wires between partitions and strips. Left open, the
+# placer filled them with the port control registers and their scan chains
+# until global routing overflowed there, so they are closed to placement
+# (soft, so that repair buffers may still stand in them).
+proc channel_blockage {x0 y0 x1 y1} {
+  global block dbu
+  set blockage [odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]]
+  $blockage setSoft
+}
+set rows_x1 [expr {$west_strip + 4 * $port_w + 3 * $channel_x}]
+for {set column 0} {$column < 3} {incr column} {
+  set x [expr {$west_strip + ($column + 1) * $port_w + $column * $channel_x}]
+  channel_blockage $x $south_y [expr {$x + $channel_x}] [expr {$north_y + $port_h}]
+}
+channel_blockage $west_strip [expr {$south_y + $port_h}] $rows_x1 $north_y
+
 # ============================================================================
 # Rows and taps
 # ============================================================================

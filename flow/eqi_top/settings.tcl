@@ -18,3 +18,24 @@ set settings(seed)             1
 # The top's own six chains: five on core_clk, one on mgmt_clk. The
 # partitions' 64 chains are their own.
 set settings(chains)           {core_clk {64 65 66 67 68} mgmt_clk {69}}
+
+# ---------------------------------------------------------------- clock tree
+set settings(cts_max_skew)        40
+set settings(cts_cluster_size)    24
+set settings(cts_ndr)             root_only
+set settings(repair_setup_margin) 20
+set settings(repair_hold_margin)  10
+
+# ---------------------------------------------------------------- stage gates
+# Setup slack at SS that each stage must keep, in ps: at least the shift from
+# that stage to sign-off, derived in the Design Plan.
+set settings(margin,synth)        0
+set settings(margin,place)        20
+set settings(margin,cts)          10
+set settings(margin,grt)          5
+
+# ---------------------------------------------------------------- routed repair
+# Hold is kept 6 ps above zero, as a partition's hold reads a few ps worse in
+# the flat timing of the whole pipe than alone.
+set settings(eco_setup_margin)    10
+set settings(eco_hold_margin)     8

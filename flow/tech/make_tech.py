@@ -185,7 +185,8 @@ def main():
     synth_dont_use = sorted(set(dont_use) | {c for c in cells if SYNTH_ONLY.match(c)})
     clock_cells = [c for c in cells if CLOCK_CELL.match(c)]
     hold_buffers = [c for c in cells if HOLD_BUFFER.match(c)]
-    fill_cells = [f"{name}_ASAP7_75t_{tag}" for name in FILL_CELLS for tag in ("R", "L")]
+    # Rows take the implant of their cells, so every flavour needs its fillers.
+    fill_cells = [f"{name}_ASAP7_75t_{tag}" for name in FILL_CELLS for tag in ("R", "L", "SL")]
 
     lists = {
         "dont_use": dont_use,

@@ -1,0 +1,57 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, then setup and hold repair on them
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] gate.tcl]
+
+# ---------------------------------------------------------------- trees
+# Clock wires are estimated on M5, where the tree is routed.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $tech(clock_cells) -max_skew $settings(cts_max_skew) \
+  -sink_clustering_size $settings(cts_cluster_size) -apply_ndr $settings(cts_ndr)
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] join_strips.tcl]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# ---------------------------------------------------------------- repair
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $settings(repair_setup_margin)
+
+# Hold buffers come from the hold list only.
+set other_buffers {}
+foreach cell [get_lib_cells */BUF*] {
+  set name [get_name $cell]
+  if {$name ni $tech(hold_buffers)} { lappend other_buffers $cell }
+}
+set_dont_use $other_buffers
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $settings(repair_hold_margin)
+unset_dont_use $other_buffers
+set_dont_use $tech(dont_use)
+
+source [file join [file dirname [info script]] join_strips.tcl]
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------- gate
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+stage_gate cts
+
+write_db  $output.odb
+write_def $output.def

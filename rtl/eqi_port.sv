@@ -129,11 +129,11 @@ module eqi_port
   logic                        clear_active;
   logic [ROW_W-1:0]            clear_row;
 
-  // The count tests reset asserted first, so that an unknown reset level at
-  // power-up starts it from row 0 in a four-state simulation.
+  // The count follows the registered flag, which starts unknown at power-up,
+  // so that a four-state simulation also starts it from row 0.
   always_ff @(posedge core_clk) begin
     clear_active <= ~core_rst_n;
-    if (!core_rst_n) begin
+    if (clear_active) begin
       clear_row <= clear_row + ROW_W'(1);
     end else begin
       clear_row <= '0;

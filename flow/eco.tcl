@@ -36,12 +36,12 @@ source [file join [file dirname [info script]] join_strips.tcl]
 detailed_placement
 global_route -end_incremental
 
+# ---------------------------------------------------------------- route
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
 filler_placement $tech(fill_cells)
 global_connect
 check_placement -verbose
-
-# ---------------------------------------------------------------- route
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
 puts "eco: after repair, setup WNS [worst_slack -max] ps, hold WNS [worst_slack -min] ps"

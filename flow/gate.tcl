@@ -23,6 +23,8 @@ proc stage_gate {stage} {
   puts "gate $stage: setup WNS $wns_ps ps against a margin of $margin ps, $result"
   set mode [expr {[info exists ::env(FLOW_GATES)] ? $::env(FLOW_GATES) : "stop"}]
   if {$result eq "FAIL" && $mode ne "report"} {
+    # Kept under another name for a look at the paths; the stage has no output.
+    write_db $::env(FLOW_OUTPUT)-failed.odb
     error "gate $stage failed: setup WNS $wns_ps ps under the margin of $margin ps"
   }
 }

@@ -87,13 +87,17 @@ foreach {clock chains} $settings(chains) {
     $out_port disconnect
     $out_port connect $previous
 
-    # A tie cell that only drove the port goes with it.
-    if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    # The tie and buffers that drove the port's old net go with it. Left in,
+    # the old net keeps the port's name and the netlist gets two drivers.
+    while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
       set driver [[lindex [$old getITerms] 0] getInst]
-      if {[regexp {^TIE} [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $old
-      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(TIE|BUF)} $master]} break
+      set input "NULL"
+      if {[regexp {^BUF} $master]} { set input [[$driver findITerm A] getNet] }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+      set old $input
     }
     puts "scan: chain $chain on $clock, [llength $walk] flops"
   }

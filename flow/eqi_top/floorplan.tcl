@@ -231,27 +231,11 @@ source [file join [file dirname [info script]] .. scan_swap.tcl]
 # ============================================================================
 # Strips
 # ============================================================================
-# The port registers that take the pipe's inputs stand in the south strip
-# and those that drive its outputs in the north strip, so that each crosses
-# a row of partitions in a cycle of its own. The management clock's
-# registers stand in the west strip, beside their pins.
-
-proc strip {name box cells} {
-  global block dbu
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  foreach cell $cells { $group addInst [sta::sta_to_db_inst $cell] }
-  puts "strip $name: [llength $cells] registers"
-}
-
-lassign [list $margin $margin [expr {$die_w - $margin}] [expr {$die_h - $margin}]] core_x0 core_y0 core_x1 core_y1
-strip south_strip [list $west_strip $core_y0 $core_x1 $south_y] \
-  [get_fanout -from [get_ports {desc_in_* deq_in_*}] -endpoints_only -only_cells]
-strip north_strip [list $west_strip [expr {$north_y + $port_h}] $core_x1 $core_y1] \
-  [get_fanin -to [get_ports {desc_out_* hold_mask*}] -startpoints_only -only_cells]
-strip west_strip [list $core_x0 $core_y0 $west_strip $core_y1] [all_registers -clock mgmt_clk -cells]
+# With the partitions fixed and the channels closed, the strips are the only
+# rows left, so the port registers find their own column's stretch by their
+# pins. Regions are not used: global placement kept every cell outside a
+# region's members out of it, which drove the logic between the registers
+# into the east margin.
 
 write_db  $output.odb
 write_def $output.def

@@ -46,6 +46,9 @@ NO_SCAN_TWIN = re.compile(r"^(DFFHQx4|DFFLQx4|DFFASRHQNx1)_")
 # The hold buffers (HB) among them are freed by hold repair alone, which
 # takes its cells from the hold-buffer list.
 CROWDED = re.compile(r"(x1p|xp)\d*_ASAP7")
+# The full adder's own V1 stands 18 nm from a router via on its pins, which
+# breaks the kit's corner spacing of V1 (V1.S.2) in every flavour.
+PIN_CLASH = re.compile(r"^FAx1_ASAP7")
 HOLD_BUFFER = re.compile(r"^(HB[1-4]xp67|BUFx2)_ASAP7_75t_(L|R)$")
 
 # The kit has clock inverters (CKINVDC) but no dedicated clock buffer, so the
@@ -181,6 +184,8 @@ def main():
         elif NO_SCAN_TWIN.match(cell):
             dont_use.append(cell)
         elif CROWDED.search(cell):
+            dont_use.append(cell)
+        elif PIN_CLASH.match(cell):
             dont_use.append(cell)
     synth_dont_use = sorted(set(dont_use) | {c for c in cells if SYNTH_ONLY.match(c)})
     clock_cells = [c for c in cells if CLOCK_CELL.match(c)]

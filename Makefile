@@ -17,6 +17,9 @@ include flow/flow.mk
 include tools/equiv.mk
 include model/model.mk
 include tests/selftest.mk
+include scripts/scan_shift.mk
+include scripts/own_checks.mk
+include tools/xcheck.mk
 
 # The testbench's make include is not yet in every checkout.
 -include tb/bench.mk
@@ -71,7 +74,7 @@ floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.p
 # mutants check fails for as long as the testbench does;
 # CI_SIGNOFF_CHECKS=lock,design,bench leaves it out.
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
 CI_STEPS          ?= signoff-port signoff-top flow-port layout-port equiv early-port \
@@ -148,13 +151,13 @@ ci-selftest: check-selftest
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Whole runs of both levels, one at a time, then the project's own scripts.
-# The flow ends at placement for now, so the runs find no routed layout or
-# GDS and this target fails; only SIGNOFF PASS counts here.
+# Both levels to GDS, whole runs of both, one at a time, then the project's
+# own scripts. Only SIGNOFF PASS counts for a level.
 
-SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift reset-unknowns flat-timing
+SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top \
+                 xcheck flat-timing layout-figures slvt-share correlation stage-gates
 
-signoff: place eqi_port-abstract
+signoff: layout eqi_port-abstract
 	@passed=0; failed=0; \
 	for item in $(SIGNOFF_ITEMS); do \
 	  if $(MAKE) --no-print-directory -j1 signoff-$$item; then passed=$$((passed + 1)); \
@@ -170,9 +173,8 @@ signoff-eqi_port signoff-eqi_top: signoff-%:
 signoff-floorplan-port: ci-floorplan-port
 signoff-floorplan-top: ci-floorplan-top
 
-# Scripts that sign-off needs and the project has not written yet
-signoff-scan-shift signoff-reset-unknowns signoff-flat-timing:
-	@echo "$(@:signoff-%=%): no script yet"; exit 1
+# The project's own scripts, on the routed levels and sign-off's results
+$(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures slvt-share correlation stage-gates): signoff-%: %
 
 # ============================================================================
 # Cleaning

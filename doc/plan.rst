@@ -245,7 +245,15 @@ to 29.808 um. The east margin is 11.016 um, the column channels are 10.152 um
 and the row channel 10.776 um, which puts every partition's origin on the
 site, track and strap grids. The die is 473.04 x 236.52 um. The south strip
 holds 960 input registers, the north strip 1,032 output registers and the
-west strip 240 management registers.
+west strip the 240 management registers.
+
+The channels are closed to placement by soft blockages, so that only repair
+buffers stand in them and they stay free for the wires between the strips and
+the partition pins. The strips are then the only free rows, and each port's
+registers settle in their own column's stretch of the strip, beside their
+pins, without a placement region. Regions were tried first (run r02) and
+kept every other cell out of the strips, which drove the logic between the
+registers into the east margin.
 
 5.2 Partition
 -------------

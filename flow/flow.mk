@@ -78,10 +78,13 @@ $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.hash
 	env $$($(1)_ENV) SYNTH_TOP=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_BLACKBOX="$$($(1)_BLACKBOX)" \
 	  SYNTH_SDC=constraints/$(1).sdc SYNTH_OUT=$$(@D) $$(SYNTH) > $$(@D)/synth.log 2>&1 \
 	  || { tail -20 $$(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040" $$(@D)/synth.log
+
+# ---------------------------------------------------------------- synthesis gate
+$$($(1)_DIR)/reports/gate_synth.txt: $$($(1)_DIR)/synth/$(1).v flow/$(1)/settings.tcl tools/tools.mk
+	@$$(call synth_gate,$$($(1)_DIR)/synth,flow/$(1)/settings.tcl)
 
 # ---------------------------------------------------------------- floorplan
-$$($(1)_DIR)/1_floorplan.hash: $$($(1)_DIR)/synth/$(1).v flow/$(1)/floorplan.tcl flow/scan_swap.tcl \
+$$($(1)_DIR)/1_floorplan.hash: $$($(1)_DIR)/synth/$(1).v $$($(1)_DIR)/reports/gate_synth.txt flow/$(1)/floorplan.tcl flow/scan_swap.tcl \
                                $$($(1)_COMMON) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$($(1)_OUTLINE))
 
@@ -115,7 +118,7 @@ $$($(1)_DIR)/4_repair.odb: $$($(1)_DIR)/4_repair.hash
 	  $$(PNR) flow/repair.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
 
 # ---------------------------------------------------------------- detailed placement
-$$($(1)_DIR)/5_dpl.hash: $$($(1)_DIR)/4_repair.odb flow/detail_place.tcl flow/join_strips.tcl $$($(1)_COMMON) FORCE
+$$($(1)_DIR)/5_dpl.hash: $$($(1)_DIR)/4_repair.odb flow/detail_place.tcl flow/gate.tcl flow/join_strips.tcl $$($(1)_COMMON) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^))
 
 $$($(1)_DIR)/5_dpl.odb: $$($(1)_DIR)/5_dpl.hash
@@ -227,3 +230,26 @@ eqi_port-abstract: $(PORT_VIEWS)/eqi_port.lef
 place: eqi_port-report eqi_top-report
 
 layout: eqi_port-final eqi_top-final
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The partition's views for the chip (GDS, abstract, timing view of each
+# corner, netlist, extracted SPEF, constraints) and the top's GDS, netlist
+# and SPEF, gathered under build/handoff.
+
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: layout eqi_port-abstract
+	mkdir -p $(HANDOFF_DIR)/eqi_port $(HANDOFF_DIR)/eqi_top
+	cp $(FLOW_DIR)/eqi_port/final.gds  $(HANDOFF_DIR)/eqi_port/eqi_port.gds
+	cp $(FLOW_DIR)/eqi_port/final.v    $(HANDOFF_DIR)/eqi_port/eqi_port.v
+	cp $(FLOW_DIR)/eqi_port/final.spef $(HANDOFF_DIR)/eqi_port/eqi_port.spef
+	cp $(PORT_VIEW_FILES)              $(HANDOFF_DIR)/eqi_port/
+	cp constraints/eqi_port.sdc        $(HANDOFF_DIR)/eqi_port/eqi_port.sdc
+	cp $(FLOW_DIR)/eqi_top/final.gds   $(HANDOFF_DIR)/eqi_top/eqi_top.gds
+	cp $(FLOW_DIR)/eqi_top/final.v     $(HANDOFF_DIR)/eqi_top/eqi_top.v
+	cp $(FLOW_DIR)/eqi_top/final.spef  $(HANDOFF_DIR)/eqi_top/eqi_top.spef
+	cp constraints/eqi_top.sdc         $(HANDOFF_DIR)/eqi_top/eqi_top.sdc
+	ls -l $(HANDOFF_DIR)/*

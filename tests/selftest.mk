@@ -117,3 +117,122 @@ check-selftest:
 	done; \
 	echo "selftest: $$passed caught, $$failed missed"; \
 	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Flat timing, layout figures, SLVT, correlation and stage gates
+# ============================================================================
+# These cases start from the placed levels, so they run before any routing.
+# Each check script is seen to fail on one spoiled input: the top's
+# constraints, a layout edit, a DEF edit or a set of gate files.
+
+OWN_DIR ?= $(BUILD)/own
+OWN_CASES := flat_fast_clock fig_slow_clock_root slvt_share_high slvt_flops corr_heavy_wires gate_short_margin
+SELFTEST_CASES += $(OWN_CASES)
+
+expect.flat_fast_clock     := setup_func_SS
+expect.fig_slow_clock_root := insertion_delay
+expect.slvt_share_high     := slvt_share_eqi_port
+expect.slvt_flops          := slvt_sequential_eqi_port
+expect.corr_heavy_wires    := correlation
+expect.gate_short_margin   := gate_eqi_port_place
+
+PORT_PLACED := $(FLOW_DIR)/eqi_port/5_dpl.odb
+OWN_PLACED  := $(OWN_DIR)/placed/eqi_port/layout/final.v $(OWN_DIR)/placed/eqi_top/layout/final.v
+
+.PHONY: $(addprefix selftest-,$(OWN_CASES))
+
+# ---------------------------------------------------------------- flat timing
+selftest-flat_fast_clock: selftest-%: $(OWN_PLACED)
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@sed -f tests/cases/$*.sed constraints/eqi_top.sdc > $(case_dir)/bad.sdc
+	@! cmp -s constraints/eqi_top.sdc $(case_dir)/bad.sdc || { echo "missed $*: the edit changed nothing"; exit 1; }
+	@$(call caught,env TECH_TCL=$(TECH_DIR)/tech.tcl THREADS=$(THREADS) FLAT_PNR="$(PNR)" FLAT_OUT=$(case_dir)/flat \
+	  FLAT_TOP=$(OWN_DIR)/placed/eqi_top FLAT_PORT=$(OWN_DIR)/placed/eqi_port FLAT_SDC=$(case_dir)/bad.sdc \
+	  FLAT_CLOCKS=ideal FLAT_UNANNOTATED_PCT=5 FLAT_MODES=func FLAT_CORNERS=SS \
+	  $(PNR) scripts/flat_timing.tcl,$(case_dir)/flat.log,$(expect.$*))
+
+# ---------------------------------------------------------------- layout figures
+selftest-fig_slow_clock_root: selftest-%: $(PORT_PLACED)
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@env $(eqi_port_ENV) FLOW_INPUT=$(PORT_PLACED) FLOW_OUTPUT=$(case_dir)/bad \
+	  $(PNR) tests/cases/$*.tcl > $(case_dir)/edit.log 2>&1 || { tail -5 $(case_dir)/edit.log; exit 1; }
+	@$(call caught,env $(eqi_port_ENV) FLOW_INPUT=$(case_dir)/bad.odb FLOW_OUTPUT=$(case_dir)/figures \
+	  FIGURES_PARASITICS=placement $(PNR) scripts/layout_figures.tcl,$(case_dir)/figures.log,$(expect.$*))
+
+# ---------------------------------------------------------------- SLVT share
+selftest-slvt_share_high selftest-slvt_flops: selftest-%: $(PORT_PLACED)
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@$(PYTHON) tests/cases/$*.py $(FLOW_DIR)/eqi_port/5_dpl.def $(case_dir)/bad.def > $(case_dir)/edit.log 2>&1 \
+	  || { tail -5 $(case_dir)/edit.log; exit 1; }
+	@$(call caught,$(PYTHON) scripts/slvt_share.py --tech $(TECH_DIR)/tech.mk --def eqi_port=$(case_dir)/bad.def,\
+	  $(case_dir)/slvt.log,$(expect.$*))
+
+# ---------------------------------------------------------------- correlation
+# The case builds a clock tree and global routes on the placed partition, and
+# writes their estimate as a SPEF with every capacitance four times larger.
+selftest-corr_heavy_wires: selftest-%: $(PORT_PLACED)
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@env $(eqi_port_ENV) FLOW_INPUT=$(PORT_PLACED) FLOW_OUTPUT=$(case_dir)/bad \
+	  $(PNR) tests/cases/$*.tcl > $(case_dir)/edit.log 2>&1 || { tail -5 $(case_dir)/edit.log; exit 1; }
+	@env $(eqi_port_ENV) FLOW_INPUT=$(case_dir)/bad.odb FLOW_OUTPUT=$(case_dir)/correlation CORRELATION_STAGE=grt \
+	  CORRELATION_ENDPOINTS=$(case_dir)/grt.tsv $(PNR) scripts/correlation.tcl > $(case_dir)/grt.log 2>&1 \
+	  || { tail -5 $(case_dir)/grt.log; exit 1; }
+	@$(call caught,env $(eqi_port_ENV) FLOW_INPUT=$(case_dir)/bad.odb FLOW_OUTPUT=$(case_dir)/correlation \
+	  CORRELATION_STAGE=extracted CORRELATION_ENDPOINTS=$(case_dir)/grt.tsv CORRELATION_SPEF=$(case_dir)/bad.spef \
+	  $(PNR) scripts/correlation.tcl,$(case_dir)/correlation.log,$(expect.$*))
+
+# ---------------------------------------------------------------- stage gates
+selftest-gate_short_margin: selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@$(PYTHON) tests/cases/$*.py $(case_dir) > $(case_dir)/edit.log 2>&1 || { tail -5 $(case_dir)/edit.log; exit 1; }
+	@$(call caught,$(PYTHON) scripts/stage_gates.py --level eqi_port $(case_dir)/reports $(case_dir)/report.json,\
+	  $(case_dir)/gates.log,$(expect.$*))
+
+# ============================================================================
+# Scan shift and four-state reset
+# ============================================================================
+
+# ---------------------------------------------------------------- scan shift
+# A scan case edits the partition's netlist (SCAN_PORT_NETLIST) and must end
+# in SCAN FAIL with the expected chain failed.
+SCAN_CASES := scan_chain_swap scan_enable_tied
+
+expect.scan_chain_swap  := chain 2 .*starts at scan_in\[5\]
+expect.scan_enable_tied := chain [0-9]+ .*matches scan_in at no shift
+
+$(addprefix selftest-,$(SCAN_CASES)): selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@$(PYTHON) tests/cases/$*.py $(SCAN_PORT_NETLIST) $(case_dir)/bad.v > $(case_dir)/edit.log 2>&1 \
+	  || { tail -5 $(case_dir)/edit.log; exit 1; }
+	@status=0; ( $(call scan_shift,eqi_port,$(case_dir)/bad.v,$(case_dir)/scan) ) > /dev/null 2>&1 || status=$$?; \
+	last=$$(tail -1 $(case_dir)/scan.log 2>/dev/null); \
+	if [ $$status -ne 0 ] && [ "$$last" = "SCAN FAIL" ] && grep -Eq '^FAIL +$(expect.$*)' $(case_dir)/scan.log; then \
+	  echo "caught $*: $$(grep -E '^FAIL +$(expect.$*)' $(case_dir)/scan.log | head -1 | tr -s ' ')"; \
+	else \
+	  echo "missed $*: exit $$status, '$$last' and no FAIL $(expect.$*) in $(case_dir)/scan.log"; \
+	  tail -5 $(case_dir)/scan.log 2>/dev/null; exit 1; \
+	fi
+
+# ---------------------------------------------------------------- four-state reset
+# A reset case runs the top's bench with the case's plusargs and must end in
+# XCHECK FAIL with the expected unknown reported.
+XCHECK_CASES := xcheck_short_reset xcheck_forced_unknown
+
+expect.xcheck_short_reset    := unknown:
+expect.xcheck_forced_unknown := unknown: hold_mask\[5\]
+
+$(addprefix selftest-,$(XCHECK_CASES)): selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@status=0; ( $(call xcheck_run,eqi_top,$(case_dir),$$(grep -v '^#' tests/cases/$*.args)) ) \
+	  > $(case_dir)/xcheck.log 2>&1 || status=$$?; \
+	last=$$(grep -v '^- ' $(case_dir)/eqi_top.log 2>/dev/null | grep -v '^\s*$$' | tail -1); \
+	if [ $$status -ne 0 ] && [ "$$last" = "XCHECK FAIL" ] && grep -Eq '^$(expect.$*)' $(case_dir)/eqi_top.log; then \
+	  echo "caught $*: $$(grep -E '^$(expect.$*)' $(case_dir)/eqi_top.log | head -1)"; \
+	else \
+	  echo "missed $*: exit $$status, '$$last' and no $(expect.$*) in $(case_dir)/eqi_top.log"; \
+	  tail -5 $(case_dir)/eqi_top.log 2>/dev/null; exit 1; \
+	fi
+
+SELFTEST_CASES += $(SCAN_CASES) $(XCHECK_CASES)
+
+.PHONY: $(addprefix selftest-,$(SCAN_CASES) $(XCHECK_CASES))

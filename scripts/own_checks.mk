@@ -1,0 +1,135 @@
+# ============================================================================
+# own_checks.mk
+# Flat timing, layout figures, SLVT, correlation and stage gates
+# ============================================================================
+
+OWN_DIR     ?= $(BUILD)/own
+SIGNOFF_OUT ?= $(BUILD)/signoff
+OWN_LEVELS  := eqi_port eqi_top
+OWN_CHECKS  := flat-timing layout-figures slvt-share correlation stage-gates
+
+# Inputs of the placed views. Their flow stages run again when stale, and an
+# empty list takes the databases as they are.
+OWN_PLACED_INPUTS ?= $(FLOW_DIR)/%/5_dpl.odb $(PORT_VIEWS)/eqi_port.lef
+
+# Parasitics of the extracted side of the correlation, either signoff (its
+# SS.spef) or own (the router's extraction of final.odb)
+CORRELATION_PARASITICS ?= signoff
+
+.PHONY: own-checks own-checks-placed placed-views $(OWN_CHECKS) $(addsuffix -placed,flat-timing layout-figures slvt-share)
+
+# $(call quiet_run,command,log) keeps the whole output in the log and shows
+# it without the tool's read and info lines.
+define quiet_run
+mkdir -p $(dir $(2)); \
+$(1) > $(2) 2>&1; status=$$?; \
+grep -v '^read \|^\[INFO\|^generated-by\|^wrote ' $(2); \
+exit $$status
+endef
+
+# ---------------------------------------------------------------- all checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j1 $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "==== FAIL $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The same scripts on the placed databases, with estimated parasitics and,
+# for flat timing, ideal clocks. Their figures are no sign-off.
+own-checks-placed: placed-views
+	@passed=0; failed=0; \
+	for check in flat-timing-placed layout-figures-placed slvt-share-placed; do \
+	  echo "==== $$check"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j1 $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "==== FAIL $$check"; fi; \
+	done; \
+	echo "own checks on the placed levels: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+flat_timing = env TECH_TCL=$(TECH_DIR)/tech.tcl THREADS=$(THREADS) FLAT_PNR="$(PNR)" $(1) \
+              $(PNR) scripts/flat_timing.tcl
+
+flat-timing:
+	@$(call quiet_run,$(call flat_timing,FLAT_OUT=$(OWN_DIR)/flat FLAT_TOP=$(SIGNOFF_OUT)/eqi_top \
+	  FLAT_PORT=$(SIGNOFF_OUT)/eqi_port),$(OWN_DIR)/flat.log)
+
+# The placed views have no clock tree, and their estimates leave the clock
+# and tie nets out (about 3% of the nets).
+flat-timing-placed: placed-views
+	@$(call quiet_run,$(call flat_timing,FLAT_OUT=$(OWN_DIR)/flat-placed FLAT_TOP=$(OWN_DIR)/placed/eqi_top \
+	  FLAT_PORT=$(OWN_DIR)/placed/eqi_port FLAT_CLOCKS=ideal FLAT_UNANNOTATED_PCT=5),$(OWN_DIR)/flat-placed.log)
+
+# ---------------------------------------------------------------- placed views
+# Netlist and estimated SPEF of each placed level, laid out as sign-off's
+placed-views: $(foreach level,$(OWN_LEVELS),$(OWN_DIR)/placed/$(level)/layout/final.v)
+
+$(foreach level,$(OWN_LEVELS),$(OWN_DIR)/placed/$(level)/layout/final.v): \
+$(OWN_DIR)/placed/%/layout/final.v: $(OWN_PLACED_INPUTS) scripts/placed_views.tcl
+	@mkdir -p $(OWN_DIR)/placed
+	@env $($*_ENV) FLOW_INPUT=$(FLOW_DIR)/$*/5_dpl.odb FLOW_OUTPUT=$(OWN_DIR)/placed/$* \
+	  $(PNR) scripts/placed_views.tcl > $(OWN_DIR)/placed/$*.log 2>&1 || { tail -5 $(OWN_DIR)/placed/$*.log; exit 1; }
+
+# ============================================================================
+# Layout figures
+# ============================================================================
+# $(call layout_figures,level,database,parasitics)
+
+layout_figures = env $($(1)_ENV) FLOW_INPUT=$(2) FLOW_OUTPUT=$(OWN_DIR)/figures/$(1) \
+                 FIGURES_PARASITICS=$(3) $(PNR) scripts/layout_figures.tcl
+
+layout-figures:
+	@status=0; $(foreach level,$(OWN_LEVELS),echo "---- $(level)"; \
+	  ( $(call quiet_run,$(call layout_figures,$(level),$(FLOW_DIR)/$(level)/final.odb,$(SIGNOFF_OUT)/$(level)/parasitics/SS.spef),$(OWN_DIR)/figures/$(level).log) ) \
+	  || status=1;) exit $$status
+
+layout-figures-placed:
+	@status=0; $(foreach level,$(OWN_LEVELS),echo "---- $(level)"; \
+	  ( $(call quiet_run,$(call layout_figures,$(level),$(FLOW_DIR)/$(level)/5_dpl.odb,placement),$(OWN_DIR)/figures/$(level)-placed.log) ) \
+	  || status=1;) exit $$status
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+slvt_share = $(PYTHON) scripts/slvt_share.py --tech $(TECH_DIR)/tech.mk --lef $(PORT_VIEWS)/eqi_port.lef \
+             $(foreach level,$(OWN_LEVELS),--def $(level)=$(FLOW_DIR)/$(level)/$(1).def)
+
+slvt-share:
+	@$(call quiet_run,$(call slvt_share,final),$(OWN_DIR)/slvt.log)
+
+slvt-share-placed:
+	@$(call quiet_run,$(call slvt_share,5_dpl),$(OWN_DIR)/slvt-placed.log)
+
+# ============================================================================
+# Correlation
+# ============================================================================
+# The worst endpoints at global route first, then the same endpoints with
+# extracted parasitics.
+
+correlation_spef = $(if $(filter own,$(CORRELATION_PARASITICS)),,$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef)
+correlation_run  = env $($(1)_ENV) FLOW_OUTPUT=$(OWN_DIR)/correlation/$(1) \
+                   CORRELATION_ENDPOINTS=$(OWN_DIR)/correlation/$(1)_grt.tsv $(2) $(PNR) scripts/correlation.tcl
+
+correlation:
+	@status=0; $(foreach level,$(OWN_LEVELS),echo "---- $(level)"; rm -f $(OWN_DIR)/correlation/$(level)_grt.tsv; \
+	  ( $(call quiet_run,$(call correlation_run,$(level),CORRELATION_STAGE=grt FLOW_INPUT=$(FLOW_DIR)/$(level)/7_grt.odb),$(OWN_DIR)/correlation/$(level)-grt.log) ) \
+	  && ( $(call quiet_run,$(call correlation_run,$(level),CORRELATION_STAGE=extracted FLOW_INPUT=$(FLOW_DIR)/$(level)/final.odb \
+	       CORRELATION_SPEF=$(call correlation_spef,$(level))),$(OWN_DIR)/correlation/$(level).log) ) \
+	  || status=1;) exit $$status
+
+# ============================================================================
+# Stage gates
+# ============================================================================
+
+stage-gates:
+	@$(call quiet_run,$(PYTHON) scripts/stage_gates.py \
+	  $(foreach level,$(OWN_LEVELS),--level $(level) $(FLOW_DIR)/$(level)/reports $(SIGNOFF_OUT)/$(level)/report.json), \
+	  $(OWN_DIR)/stage_gates.log)

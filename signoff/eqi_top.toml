@@ -69,7 +69,8 @@ reason = "the crossing reset and the core's ready flag, each through a two-flop 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_req_fifo.wr_gray", "u_req_fifo.rd_gray", "u_resp_fifo.wr_gray", "u_resp_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer"
+gated_by = ["u_mgmt_reset.link_rst_n", "u_link_rst_sync.u_sync.sync_out"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer that the crossing reset clears"
 
 [[crossing]]
 scheme = "qualified"

@@ -138,7 +138,7 @@ module eqi_mgmt_rx
     end else begin
       case (state_next)
         RX_IDLE: ready <= link_up && req_ready;
-        RX_DATA: ready <= core_rst_n;
+        RX_DATA: ready <= 1'b1;
         default: ready <= 1'b0;
       endcase
     end

@@ -20,6 +20,7 @@ include tests/selftest.mk
 include scripts/scan_shift.mk
 include scripts/own_checks.mk
 include tools/xcheck.mk
+include flow/tech/fit.mk
 
 # The testbench's make include is not yet in every checkout.
 -include tb/bench.mk

@@ -239,8 +239,9 @@ def main():
         resistance *= factors.get("resistance", 1.0)
         capacitance *= factors.get("capacitance", 1.0)
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5e} -capacitance {capacitance:.5e}")
+    via_factor = fit.get("vias", {}).get("resistance", 1.0)
     for via, resistance in VIA_R.items():
-        lines.append(f"set_layer_rc -via {via} -resistance {resistance:.3e}")
+        lines.append(f"set_layer_rc -via {via} -resistance {resistance * via_factor:.3e}")
     signal = fit.get("signal", {})
     lines.append("")
     lines.append(f"set_wire_rc -signal -resistance {SIGNAL_RC[0] * signal.get('resistance', 1.0):.5e}"

@@ -200,6 +200,27 @@ both          10 ns       shift   Scan shift, ``scan_en`` held at 1
 Every crossing goes through the two-flop synchronizer ``eqi_sync`` or through
 a Gray-coded FIFO whose pointers cross through it.
 
+The clock trees are built after placement from the clock-cell list, with
+clock wires estimated on M5 and a skew limit of 40 ps. In the partition one
+tree drives every register and the nine macros. At the top, one ``core_clk``
+tree drives the port registers, the core side of the management logic and
+the eight partition clock pins. The tree builder counts each partition pin's
+insertion delay from the partition's timing view, so the pins are driven
+early by the partition's own tree. The figures of run r02 are listed below
+(SS, estimated clock wires).
+
+=========================  ==============  ==========  ============
+Tree                       Sinks           Latency     Skew
+=========================  ==============  ==========  ============
+Partition ``core_clk``     3,300           178-191 ps  13 ps
+Top ``core_clk``           2,700 and 8     254-436 ps  182 ps
+Top ``mgmt_clk``           240             118-123 ps  5 ps
+=========================  ==============  ==========  ============
+
+The top's tree is long and uneven because its registers lie in strips along
+the whole die. Its skew is repaired with hold buffers (about 6,800 in run
+r02), which is the first thing to improve in the top's clock structure.
+
 4.2 Resets
 ----------
 

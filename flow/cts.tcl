@@ -25,7 +25,7 @@ report_clock_skew
 report_clock_latency
 
 # ---------------------------------------------------------------- repair
-repair_design
+repair_electrical
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $settings(repair_setup_margin)
 

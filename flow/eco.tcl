@@ -18,7 +18,7 @@ puts "eco: before repair, setup WNS [lindex $before 0] ps, hold WNS [lindex $bef
 global_route -start_incremental
 remove_fillers
 
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $settings(eco_setup_margin)
 
 # Hold buffers come from the hold list only.

@@ -15,7 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $settings(repair_setup_margin)
 
 # Hold buffers come from the hold list only.

@@ -53,3 +53,13 @@ if {[info exists ::env(FLOW_INPUT)]} {
   set_routing_layers -signal $settings(signal_layers) -clock $settings(clock_layers)
   set_global_routing_layer_adjustment $settings(signal_layers) $settings(layer_adjustment)
 }
+
+# ---------------------------------------------------------------- electrical repair
+# scan_en is held by case analysis in both modes, so repair_design would
+# leave its net, which reaches every scan flop, without a buffer tree. It is
+# freed while the repair runs.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # Every switching port gets its own buffer.
 buffer_ports -inputs -outputs
-repair_design
+repair_electrical
 
 # The port buffers and the repairs cost the paths that placement had met.
 estimate_parasitics -placement

@@ -29,7 +29,7 @@ set settings(repair_hold_margin)  10
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
 # that stage to sign-off, derived in the Design Plan.
 set settings(margin,synth)        0
-set settings(margin,place)        20
+set settings(margin,place)        25
 set settings(margin,cts)          10
 set settings(margin,grt)          5
 

@@ -60,7 +60,7 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {0.064 - $m7
   -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.64 -pitch 12.48 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.12 -pitch 6.24 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

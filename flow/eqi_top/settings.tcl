@@ -30,7 +30,7 @@ set settings(repair_hold_margin)  10
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
 # that stage to sign-off, derived in the Design Plan.
 set settings(margin,synth)        0
-set settings(margin,place)        20
+set settings(margin,place)        40
 set settings(margin,cts)          10
 set settings(margin,grt)          5
 
@@ -38,4 +38,4 @@ set settings(margin,grt)          5
 # Hold is kept 6 ps above zero, as a partition's hold reads a few ps worse in
 # the flat timing of the whole pipe than alone.
 set settings(eco_setup_margin)    10
-set settings(eco_hold_margin)     8
+set settings(eco_hold_margin)     15

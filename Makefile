@@ -78,8 +78,8 @@ floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.p
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
-CI_STEPS          ?= signoff-port signoff-top flow-port layout-port equiv early-port \
-                     flow-top layout-top early-top floorplan-port floorplan-top selftest
+CI_STEPS          ?= signoff-port flow-port layout-port equiv early-port \
+                     flow-top signoff-top layout-top early-top floorplan-port floorplan-top selftest
 
 check:
 	@mkdir -p $(CI_DIR); : > $(CI_DIR)/steps.txt; passed=0; failed=0; failures=""; \
@@ -104,7 +104,8 @@ ci-signoff-port:
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-port,$(CI_DIR)/signoff-port.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
-ci-signoff-top:
+# The top's configuration reads the bump points that its power grid stage writes.
+ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 

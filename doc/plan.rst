@@ -382,26 +382,70 @@ delay of one core period without clock latency, and their hold checks are
 removed. There are no clock groups. Each level has one constraint file for
 both modes, selected by the mode name.
 
+6.1 Stage margins
+-----------------
+
+Each of synthesis, placement, clock tree and global route must end with a
+setup slack at SS of at least its margin, and the flow stops at a stage that
+does not (``reports/gate_STAGE.txt``). A margin is at least the slack that
+the level loses from that stage to sign-off. The shifts measured in run r02
+are listed below, with the margins set from them. A negative shift means that
+sign-off read more slack than the stage. Synthesis is judged by the synthesis
+tool's estimate of the layout.
+
+==========  =========  ===================  ===================  =========
+Stage       Level      Stage slack (ps)     Shift to sign-off    Margin
+==========  =========  ===================  ===================  =========
+synthesis   partition  +2.3                 -42.7                0 ps
+placement   partition  +65.6                +20.6                25 ps
+clock tree  partition  +21.7                -23.3                10 ps
+global rt.  partition  +38.1                -6.9                 5 ps
+synthesis   top        +1.3                 -128.5               0 ps
+placement   top        +159.6               +29.8                40 ps
+clock tree  top        +130.0               +0.2                 10 ps
+global rt.  top        +128.0               -1.8                 5 ps
+==========  =========  ===================  ===================  =========
+
+The sign-off slacks of run r02 are +45.0 ps (partition) and +129.8 ps (top).
+The project's own stage-gate script checks every margin against the shifts of
+the latest sign-off.
+
 7. Sizes
 ========
 
-The table below gives the sizes counted at the first synthesis and at
-placement (run r01). The number of dedicated queues was set to 24, the value
-from 12 to 24 that comes nearest the planned 23,000 cells a partition.
+The table below gives the sizes counted at the first synthesis, at placement
+(run r01) and after routing (run r02). The number of dedicated queues was set
+to 24, the value from 12 to 24 that comes nearest the planned 23,000 cells a
+partition. Routed counts are the sign-off's placed cells, without taps, fill
+and decap cells.
 
-==============================  ===========  ===========  ===========
-Item                            Planned      Synthesis    Placement
-==============================  ===========  ===========  ===========
-Partition cells (no taps)       23,000       17,541       18,546
-Partition registers             -            3,291        3,291
-Top's own cells (no taps)       14,000       7,418        14,521
-Pipe cells with taps            198,000      -            about 190,300
-Partition outline               100 x 100    -            100.44 x 102.6 um
-Die                             460 x 230    -            473.04 x 236.52 um
-==============================  ===========  ===========  ===========
+========================  ===========  ===========  =================  =================
+Item                      Planned      Synthesis    Placement          Routed
+========================  ===========  ===========  =================  =================
+Partition cells           23,000       17,541       18,546             19,233
+Partition registers       -            3,291        3,291              3,291
+Top's own cells           14,000       7,418        14,521             24,221
+Pipe cells                198,000      -            162,889            178,085
+Partition outline (um)    100 x 100    -            100.44 x 102.6     100.44 x 102.6
+Die (um)                  460 x 230    -            473.04 x 236.52    473.04 x 236.52
+========================  ===========  ===========  =================  =================
 
-The top's placed count includes the buffers that repair adds on its long
-wires between the strips and the partition pins.
+The top's routed count includes about 6,800 hold buffers and the buffers of
+its long wires between the strips and the partition pins.
+
+7.1 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen at this revision, and with it the outlines below. After
+freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
+
+=============  ======================  ===========  ==================================
+Level          Outline                 Area         Utilization (run r02)
+=============  ======================  ===========  ==================================
+``eqi_port``   100.44 x 102.6 um       10,305 um2   54.5% of the core (cells, taps, macros)
+``eqi_top``    473.04 x 236.52 um      111,883 um2  77.4% of the core (partitions included)
+=============  ======================  ===========  ==================================
 
 8. Verification
 ===============

@@ -18,7 +18,12 @@ Run    Level     Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Ar
 r01    eqi_port  placement   +62.2      0         +5.4       -         -      2,763.6      r01_trial_placement
 r01    eqi_top   placement   +135.0     0         +4.7       -         -      2,309.1      r01_trial_placement
 r01    eqi_top   placement   +126.8     0         +3.0       -         -      2,318.6      r01_trial_placement
+r02    eqi_port  sign-off    +45.0      0         +14.8      0         0      2,781.7      r02_first_route
+r02    eqi_top   sign-off    +129.8     0         +1.3       0         0      2,726.1      r02_first_route
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not
-run. Hold is with ideal clocks.
+run, and r01's hold is with ideal clocks. From r02 on the figures are those
+of the whole sign-off run: slacks on extracted parasitics with propagated
+clocks, overflow at the end of global route, and the sign-off DRC markers in
+the rules that stock blocks do not break (the deck samples windows).

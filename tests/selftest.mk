@@ -236,3 +236,22 @@ $(addprefix selftest-,$(XCHECK_CASES)): selftest-%:
 SELFTEST_CASES += $(SCAN_CASES) $(XCHECK_CASES)
 
 .PHONY: $(addprefix selftest-,$(SCAN_CASES) $(XCHECK_CASES))
+
+# ============================================================================
+# Testbench
+# ============================================================================
+# The scan-port check of the testbench: scan_in changes in every run while
+# scan_en is low, and the case raises scan_en for a few cycles, which must
+# end the run in BENCH FAIL.
+
+BENCH_CASES := bench_scan_fault
+SELFTEST_CASES += $(BENCH_CASES)
+
+.PHONY: $(addprefix selftest-,$(BENCH_CASES))
+$(addprefix selftest-,$(BENCH_CASES)): selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@$(MAKE) --no-print-directory bench-build > $(case_dir)/build.log 2>&1 || { tail -5 $(case_dir)/build.log; exit 1; }
+	@$(BENCH_BIN) $$(grep -v '^#' tests/cases/$*.args) +period_ns=$(BENCH_PERIOD) > $(case_dir)/bench.log 2>&1 || true
+	@verdict=$$(grep -v '^- ' $(case_dir)/bench.log | tail -1); \
+	case "$$verdict" in "BENCH FAIL"*) echo "caught $*: $$(echo $$verdict | cut -c1-100)" ;; \
+	  *) echo "missed $*: last line '$$verdict'"; exit 1 ;; esac

@@ -20,6 +20,8 @@ r01    eqi_top   placement   +135.0     0         +4.7       -         -      2,
 r01    eqi_top   placement   +126.8     0         +3.0       -         -      2,318.6      r01_trial_placement
 r02    eqi_port  sign-off    +45.0      0         +14.8      0         0      2,781.7      r02_first_route
 r02    eqi_top   sign-off    +129.8     0         +1.3       0         0      2,726.1      r02_first_route
+r03    eqi_port  sign-off    +45.0      0         +14.8      0         0      2,781.7      r03_signoff
+r03    eqi_top   sign-off    +130.3     0         +2.2       0         0      2,792.0      r03_signoff
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not

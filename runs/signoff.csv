@@ -1,0 +1,30 @@
+name,figure,value
+eqi_port,bench_desc_rate_mdps,850.3
+eqi_port,bench_latency_cycles,7
+eqi_port,cell_area_um2,2781.66
+eqi_port,core_area_um2,9871.24
+eqi_port,die_area_um2,10305.1
+eqi_port,excepted_endpoints,0
+eqi_port,exceptions,2
+eqi_port,hold_slack_ns,0.01483
+eqi_port,period_ns,1.176
+eqi_port,power_mw,56.8834
+eqi_port,setup_slack_ns,0.04502
+eqi_port,synth_cells,17036
+eqi_port,timed_endpoints,15896
+eqi_port,wire_length_um,140144
+eqi_top,bench_desc_rate_mdps,850.3
+eqi_top,bench_latency_cycles,7
+eqi_top,cell_area_um2,2792.04
+eqi_top,core_area_um2,110355
+eqi_top,die_area_um2,111883
+eqi_top,excepted_endpoints,532
+eqi_top,exceptions,10
+eqi_top,hold_slack_ns,0.002153
+eqi_top,max_delays_ns,7.276
+eqi_top,period_ns,1.176
+eqi_top,power_mw,462.629
+eqi_top,setup_slack_ns,0.130255
+eqi_top,synth_cells,7646
+eqi_top,timed_endpoints,16906
+eqi_top,wire_length_um,324109

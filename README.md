@@ -57,7 +57,10 @@ has 182 ps of skew before repair and is balanced by some 6,800 hold buffers,
 so the flat hold slack of the pipe is only 0.8 ps; the sign-off DRC samples
 windows, and earlier layouts showed V4.S.1-2-3 markers beside the partition's
 macros that the router's own check does not see; the top's wire fit was made
-on an earlier layout of the top.
+on an earlier layout of the top; the testbench's check of the open window of a
+request has not been seen to fail on a bad input; CI takes about 34 minutes
+(the mutant and coverage checks of both levels take 23 of them) against an
+aim of 20.
 
 ## Using the repository
 

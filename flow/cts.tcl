@@ -29,17 +29,8 @@ repair_electrical
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $settings(repair_setup_margin)
 
-# Hold buffers come from the hold list only.
-set other_buffers {}
-foreach cell [get_lib_cells */BUF*] {
-  set name [get_name $cell]
-  if {$name ni $tech(hold_buffers)} { lappend other_buffers $cell }
-}
-set_dont_use $other_buffers
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $settings(repair_hold_margin)
-unset_dont_use $other_buffers
-set_dont_use $tech(dont_use)
+repair_hold $settings(repair_hold_margin)
 
 source [file join [file dirname [info script]] join_strips.tcl]
 detailed_placement

@@ -21,16 +21,7 @@ remove_fillers
 repair_electrical
 repair_timing -setup -setup_margin $settings(eco_setup_margin)
 
-# Hold buffers come from the hold list only.
-set other_buffers {}
-foreach cell [get_lib_cells */BUF*] {
-  set name [get_name $cell]
-  if {$name ni $tech(hold_buffers)} { lappend other_buffers $cell }
-}
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $settings(eco_hold_margin)
-unset_dont_use $other_buffers
-set_dont_use $tech(dont_use)
+repair_hold $settings(eco_hold_margin)
 
 source [file join [file dirname [info script]] join_strips.tcl]
 detailed_placement

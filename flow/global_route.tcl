@@ -18,16 +18,7 @@ report_worst_slack -min
 repair_electrical
 repair_timing -setup -setup_margin $settings(repair_setup_margin)
 
-# Hold buffers come from the hold list only.
-set other_buffers {}
-foreach cell [get_lib_cells */BUF*] {
-  set name [get_name $cell]
-  if {$name ni $tech(hold_buffers)} { lappend other_buffers $cell }
-}
-set_dont_use $other_buffers
-repair_timing -hold -hold_margin $settings(repair_hold_margin)
-unset_dont_use $other_buffers
-set_dont_use $tech(dont_use)
+repair_hold $settings(repair_hold_margin)
 
 global_route -start_incremental
 source [file join [file dirname [info script]] join_strips.tcl]

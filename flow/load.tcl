@@ -63,3 +63,18 @@ proc repair_electrical {} {
   repair_design
   set_case_analysis 0 [get_ports scan_en]
 }
+
+# ---------------------------------------------------------------- hold repair
+# Hold buffers come from the hold list only: the other buffers are barred
+# while the repair runs.
+proc repair_hold {margin} {
+  global tech
+  set other_buffers {}
+  foreach cell [get_lib_cells */BUF*] {
+    if {[get_name $cell] ni $tech(hold_buffers)} { lappend other_buffers $cell }
+  }
+  set_dont_use $other_buffers
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $other_buffers
+  set_dont_use $tech(dont_use)
+}

@@ -13,6 +13,8 @@ import tomllib
 
 import odb
 
+from tech_vars import Unreadable, make_variables
+
 # ============================================================================
 # Floorplan and scan targets
 # ============================================================================
@@ -50,29 +52,9 @@ LEVELS = {
 }
 
 
-class Unreadable(Exception):
-    pass
-
-
 # ============================================================================
 # Reading
 # ============================================================================
-
-def make_variables(path):
-    values = {}
-    try:
-        with open(path) as source:
-            for line in source:
-                match = re.match(r"^\s*([A-Z_]+)\s*=\s*(.*?)\s*$", line)
-                if match:
-                    values[match.group(1)] = match.group(2).split()
-    except OSError as error:
-        raise Unreadable("technology %s: %s" % (path, error))
-    for name in ("TECH_LEF_FILES", "TECH_MACRO_LEF"):
-        if name not in values:
-            raise Unreadable("technology %s has no %s" % (path, name))
-    return values
-
 
 def tcl_words(text):
     """Splits one Tcl list into words, keeping braced words whole."""
@@ -644,7 +626,7 @@ def main():
 
     report = Report()
     try:
-        variables = make_variables(args.tech)
+        variables = make_variables(args.tech, ("TECH_LEF_FILES", "TECH_MACRO_LEF"))
         lefs = variables["TECH_LEF_FILES"] + variables["TECH_MACRO_LEF"] + args.lef
         settings = read_settings("%s/%s/settings.tcl" % (args.flow, args.level))
         routing = read_limits(args.limits)

@@ -7,33 +7,15 @@ import argparse
 import re
 import sys
 
+from tech_vars import Unreadable, make_variables
+
 SHARE_MAX_PCT = 25.0
 SLVT_SUFFIX   = "_SL"
-
-
-class Unreadable(Exception):
-    pass
 
 
 # ============================================================================
 # Reading
 # ============================================================================
-
-def make_variables(path):
-    values = {}
-    try:
-        with open(path) as source:
-            for line in source:
-                match = re.match(r"^\s*([A-Z_]+)\s*=\s*(.*?)\s*$", line)
-                if match:
-                    values[match.group(1)] = match.group(2).split()
-    except OSError as error:
-        raise Unreadable("technology %s: %s" % (path, error))
-    for name in ("TECH_LEF_FILES", "TECH_LIB_SS"):
-        if not values.get(name):
-            raise Unreadable("technology %s has no %s" % (path, name))
-    return values
-
 
 def lef_classes(paths):
     """Class of every macro in the LEF files, such as CORE or CORE SPACER."""
@@ -133,7 +115,7 @@ def main():
     failed = False
     rows = []
     try:
-        variables = make_variables(args.tech)
+        variables = make_variables(args.tech, ("TECH_LEF_FILES", "TECH_LIB_SS"), nonempty=True)
         classes = lef_classes(variables["TECH_LEF_FILES"] + variables.get("TECH_MACRO_LEF", []) + args.lef)
         kinds = sequential_cells(variables["TECH_LIB_SS"])
     except Unreadable as error:

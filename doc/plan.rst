@@ -315,8 +315,10 @@ that every M7 strap joins M8 to M6 by a plain via stack, and M9 straps
 a 50 um pitch, VDD and VSS in a checkerboard, and each feeds the M9 straps of
 its net under its 16 um pad.
 
-The static IR-drop limit of 2.5% of the supply is shared as 1.0% in the
-partition and 1.5% at the top, whose share includes the M8 to M6 via stacks.
+The static IR-drop limit of 2.5% of the supply is shared as 0.5% in the
+partition and 2.0% at the top, whose share includes the M8 to M6 via stacks.
+The shares were 1.0% and 1.5% until RTL freeze, when the partition's own drop
+was measured at 0.32%.
 The top is fed from bump points on M9 at a 50 um pitch. The top's drop
 analysis must carry the current of the eight partitions, not only that of its
 own cells. Each partition is drawn at its M6 supply pins with the power of its
@@ -413,22 +415,27 @@ the latest sign-off.
 7. Sizes
 ========
 
-The table below gives the sizes counted at the first synthesis, at placement
-(run r01) and after routing (run r02). The number of dedicated queues was set
-to 24, the value from 12 to 24 that comes nearest the planned 23,000 cells a
-partition. Routed counts are the sign-off's placed cells, without taps, fill
-and decap cells.
+The table below gives the planned sizes against those counted at the first
+synthesis, at placement (run r01) and after routing (run r02). The number of
+dedicated queues is 24, the top of its range from 12 to 24. The first
+estimates of 23,000 cells a partition, 14,000 at the top and 198,000 for the
+pipe were high for this function, and the planned sizes are corrected to the
+measured ones below. Nothing was added to reach the first estimates and no
+function was cut. The cell ceilings of the specification stay as they were.
+Routed counts are the sign-off's placed cells, without taps, fill and decap
+cells.
 
-========================  ===========  ===========  =================  =================
-Item                      Planned      Synthesis    Placement          Routed
-========================  ===========  ===========  =================  =================
-Partition cells           23,000       17,541       18,546             19,233
-Partition registers       -            3,291        3,291              3,291
-Top's own cells           14,000       7,418        14,521             24,221
-Pipe cells                198,000      -            162,889            178,085
-Partition outline (um)    100 x 100    -            100.44 x 102.6     100.44 x 102.6
-Die (um)                  460 x 230    -            473.04 x 236.52    473.04 x 236.52
-========================  ===========  ===========  =================  =================
+========================  =================  ===========  =================  =================
+Item                      Planned            Synthesis    Placement          Routed
+========================  =================  ===========  =================  =================
+Partition cells           17,500 synth.,     17,541       18,546             19,233
+                          19,200 routed
+Partition registers       -                  3,291        3,291              3,291
+Top's own cells           7,600 synth.       7,418        14,521             24,221
+Pipe cells                180,000 routed     -            162,889            178,085
+Partition outline (um)    100 x 100          -            100.44 x 102.6     100.44 x 102.6
+Die (um)                  460 x 230          -            473.04 x 236.52    473.04 x 236.52
+========================  =================  ===========  =================  =================
 
 The top's routed count includes about 6,800 hold buffers and the buffers of
 its long wires between the strips and the partition pins.

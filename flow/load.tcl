@@ -65,15 +65,17 @@ proc repair_electrical {} {
 }
 
 # ---------------------------------------------------------------- hold repair
-# Hold buffers come from the hold list only: the other buffers are barred
-# while the repair runs.
+# Hold buffers come from the level's share of the hold list only: the other
+# buffers are barred while the repair runs, and the delay cells, which every
+# other step leaves alone, are freed for it.
 proc repair_hold {margin} {
-  global tech
+  global tech settings
   set other_buffers {}
   foreach cell [get_lib_cells */BUF*] {
-    if {[get_name $cell] ni $tech(hold_buffers)} { lappend other_buffers $cell }
+    if {[get_name $cell] ni $settings(hold_cells)} { lappend other_buffers $cell }
   }
   set_dont_use $other_buffers
+  unset_dont_use [get_lib_cells $settings(hold_cells)]
   repair_timing -hold -hold_margin $margin
   unset_dont_use $other_buffers
   set_dont_use $tech(dont_use)

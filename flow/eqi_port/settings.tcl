@@ -25,6 +25,12 @@ set settings(cts_ndr)             root_only
 set settings(repair_setup_margin) 20
 set settings(repair_hold_margin)  10
 
+# Hold is fixed with BUFx2 alone. With the delay cells too, or with a
+# smaller margin before routing, the buffers gathered at the M4 pins of the
+# way 1 register files, and detailed routing left 200 to 270 spacing and
+# short markers along that pin edge.
+set settings(hold_cells)          {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
 # ---------------------------------------------------------------- stage gates
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
 # that stage to sign-off, derived in the Design Plan.
@@ -34,7 +40,7 @@ set settings(margin,cts)          10
 set settings(margin,grt)          5
 
 # ---------------------------------------------------------------- routed repair
-# Hold is kept 6 ps above zero, as a partition's hold reads a few ps worse in
+# Hold is kept 8 ps above zero, as a partition's hold reads a few ps worse in
 # the flat timing of the whole pipe than alone.
 set settings(eco_setup_margin)    10
 set settings(eco_hold_margin)     8

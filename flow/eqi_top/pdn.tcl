@@ -34,7 +34,7 @@ foreach mpin [[[$south_port getMaster] findMTerm VDD] getMPins] {
 }
 set vdd_y    [lsort -integer -unique $vdd_y]
 set m8_pitch [um [tcl::mathfunc::min {*}[lmap a [lrange $vdd_y 0 end-1] b [lrange $vdd_y 1 end] { expr {$b - $a} }]]]
-set m8_width 1.6
+set m8_width 1.7
 set first_vdd [expr {[um [lindex [$south_port getLocation] 1]] + [um [lindex $vdd_y 0]]}]
 set m8_offset [expr {fmod($first_vdd - $core_y, $m8_pitch)}]
 
@@ -48,6 +48,15 @@ set m7_offset $m7_first
 while {$m7_offset < $core_x} { set m7_offset [expr {$m7_offset + $tech(m7_group)}] }
 set m7_offset [expr {$m7_offset - $core_x}]
 
+# M9 straps are 2 um wide, the deck's widest, with the 1 um spacing that wide
+# straps need. The phase puts a strap of each net 1.56 um either side of
+# every bump's centre, so a 16 um pad covers three straps of its own net.
+set bump_pitch 50.0
+set pad        16.0
+set m9_width   2.0
+set m9_pitch   6.24
+set m9_offset  [expr {fmod($bump_pitch / 2 - $m9_pitch / 4 - $core_x, $m9_pitch)}]
+
 # ---------------------------------------------------------------- grid
 # Strap offsets count to the strap's centre from the core's corner.
 # The M9 straps are the block's supply pins, where the bumps land.
@@ -60,7 +69,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {0.064 - $m7
   -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.12 -pitch 6.24 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -80,11 +90,11 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ---------------------------------------------------------------- bumps
-# Bumps on a 50 um pitch, VDD and VSS in a checkerboard. Each bump feeds the
-# M9 straps of its net under its 16 um pad; the points go to sign-off as the
-# power sources and to the drop analysis as voltage sources.
-set bump_pitch 50.0
-set pad 16.0
+# Bumps on a 50 um pitch, VDD and VSS in a checkerboard. A pad lands on
+# every M9 strap of its net under it, along the pad's whole length, so each
+# strap gets a feed point every 2 um over the 16 um. The points go to
+# sign-off as the power sources and to the drop analysis as voltage sources.
+set feed_step 2.0
 set die [$block getDieArea]
 foreach net {VDD VSS} { set m9($net) {} }
 foreach net {VDD VSS} {
@@ -107,7 +117,10 @@ for {set i 0} {($i + 0.5) * $bump_pitch < [um [$die xMax]]} {incr i} {
     set x [expr {($i + 0.5) * $bump_pitch}]
     set y [expr {($j + 0.5) * $bump_pitch}]
     foreach strap $m9($net) {
-      if {abs($strap - $x) <= $pad / 2} { lappend points($net) [list $strap $y] }
+      if {abs($strap - $x) > $pad / 2} continue
+      for {set along [expr {($feed_step - $pad) / 2}]} {$along < $pad / 2} {set along [expr {$along + $feed_step}]} {
+        lappend points($net) [list $strap [expr {$y + $along}]]
+      }
     }
   }
 }
@@ -115,7 +128,7 @@ foreach net {VDD VSS} {
   set items [lmap point $points($net) { format {["M9", %.3f, %.3f]} {*}$point }]
   puts $sources "sources.$net = \[[join $items {, }]\]"
   set vsrc [open [file dirname $output]/$net.vsrc w]
-  foreach point $points($net) { puts $vsrc [format "%.3f, %.3f, 1.6, %s" {*}$point [expr {$net eq "VDD" ? 0.7 : 0.0}]] }
+  foreach point $points($net) { puts $vsrc [format "%.3f, %.3f, %.1f, %s" {*}$point $m9_width [expr {$net eq "VDD" ? 0.7 : 0.0}]] }
   close $vsrc
   puts "bumps: [llength $points($net)] source points on $net"
 }

@@ -24,7 +24,15 @@ set settings(cts_max_skew)        40
 set settings(cts_cluster_size)    24
 set settings(cts_ndr)             root_only
 set settings(repair_setup_margin) 20
-set settings(repair_hold_margin)  10
+# Before routing, hold is repaired only where it fails: a margin just
+# under zero stops the repair padding ends that meet narrowly, which the
+# estimates then move anyway. The routed repair keeps the margin below.
+set settings(repair_hold_margin)  -1
+
+# Hold is fixed from the whole hold list, delay cells included: an input
+# port's register needs 40 to 70 ps at SS, one or two delay cells against
+# three to five BUFx2.
+set settings(hold_cells)          $tech(hold_buffers)
 
 # ---------------------------------------------------------------- stage gates
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
@@ -35,7 +43,8 @@ set settings(margin,cts)          10
 set settings(margin,grt)          5
 
 # ---------------------------------------------------------------- routed repair
-# Hold is kept 6 ps above zero, as a partition's hold reads a few ps worse in
-# the flat timing of the whole pipe than alone.
+# Hold is kept 15 ps above zero: paths into a partition read up to about
+# 14 ps worse in the flat timing of the whole pipe than against the
+# partition's timing view.
 set settings(eco_setup_margin)    10
 set settings(eco_hold_margin)     15

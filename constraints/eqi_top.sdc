@@ -57,7 +57,11 @@ if {$mode eq "func"} {
 }
 
 # ---------------------------------------------------------------- drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for the chip are written without port drivers, as a
+# driving cell would be counted into every arc of the view.
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -234,22 +234,5 @@ layout: eqi_port-final eqi_top-final
 # ============================================================================
 # Hand-off views
 # ============================================================================
-# The partition's views for the chip (GDS, abstract, timing view of each
-# corner, netlist, extracted SPEF, constraints) and the top's GDS, netlist
-# and SPEF, gathered under build/handoff.
 
-HANDOFF_DIR := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: layout eqi_port-abstract
-	mkdir -p $(HANDOFF_DIR)/eqi_port $(HANDOFF_DIR)/eqi_top
-	cp $(FLOW_DIR)/eqi_port/final.gds  $(HANDOFF_DIR)/eqi_port/eqi_port.gds
-	cp $(FLOW_DIR)/eqi_port/final.v    $(HANDOFF_DIR)/eqi_port/eqi_port.v
-	cp $(FLOW_DIR)/eqi_port/final.spef $(HANDOFF_DIR)/eqi_port/eqi_port.spef
-	cp $(PORT_VIEW_FILES)              $(HANDOFF_DIR)/eqi_port/
-	cp constraints/eqi_port.sdc        $(HANDOFF_DIR)/eqi_port/eqi_port.sdc
-	cp $(FLOW_DIR)/eqi_top/final.gds   $(HANDOFF_DIR)/eqi_top/eqi_top.gds
-	cp $(FLOW_DIR)/eqi_top/final.v     $(HANDOFF_DIR)/eqi_top/eqi_top.v
-	cp $(FLOW_DIR)/eqi_top/final.spef  $(HANDOFF_DIR)/eqi_top/eqi_top.spef
-	cp constraints/eqi_top.sdc         $(HANDOFF_DIR)/eqi_top/eqi_top.sdc
-	ls -l $(HANDOFF_DIR)/*
+include flow/handoff.mk

@@ -16,6 +16,7 @@ setting clocks          FLAT_CLOCKS          propagated
 setting unannotated_pct FLAT_UNANNOTATED_PCT 1.0
 setting modes           FLAT_MODES           "func shift"
 setting corners         FLAT_CORNERS         "SS FF"
+setting arrival_ps      FLAT_ARRIVAL_PS      30.0
 file mkdir $flat(out)
 
 proc row {ok name detail} {
@@ -208,6 +209,49 @@ foreach {check side} {setup max hold min} {
     [format "WNS %.1f ps, TNS %.1f ps, %d endpoints failing" $wns $tns [sta::endpoint_violation_count $side]]]
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > ${prefix}_$check.rpt
+}
+
+# ---------------------------------------------------------------- clock arrival
+# The mean of early and late arrival, so the derates cancel, at the top's own
+# core_clk registers and at those inside the partitions. Port budgets count
+# from the first, and the partitions' pins are meant to be driven early enough
+# that both are one arrival. Judged at SS in function, reported everywhere.
+if {$flat(clocks) eq "propagated"} {
+  set arrival [dict create top {} port {}]
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    set side [expr {[string match u_port*/* [get_full_name $cell]] ? "port" : "top"}]
+    dict lappend arrival $side [expr {($early + $late) / 2.0}]
+  }
+  set means {}
+  foreach side {top port} {
+    set times [dict get $arrival $side]
+    set mean [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / double([llength $times]) : "none"}]
+    lappend means $mean
+    figure arrival_$side $mean
+    figure arrival_${side}_count [llength $times]
+    if {[llength $times]} {
+      figure arrival_${side}_least [tcl::mathfunc::min {*}$times]
+      figure arrival_${side}_most  [tcl::mathfunc::max {*}$times]
+    }
+  }
+  lassign $means top_mean port_mean
+  if {$flat(session) eq "func_SS"} {
+    if {$top_mean eq "none" || $port_mean eq "none"} {
+      figure verdict_arrival_$flat(session) [list 0 "no core_clk register with an arrival on one side"]
+    } else {
+      set difference [expr {$port_mean - $top_mean}]
+      figure verdict_arrival_$flat(session) [list [expr {abs($difference) <= $flat(arrival_ps)}] \
+        [format "mean core_clk arrival %.1f ps at the top's %d registers (%.1f to %.1f), %.1f ps at the partitions' %d (%.1f to %.1f), %+.1f ps apart, at most %.1f" \
+          $top_mean [llength [dict get $arrival top]] [dict get $::flat(figures) arrival_top_least] [dict get $::flat(figures) arrival_top_most] \
+          $port_mean [llength [dict get $arrival port]] [dict get $::flat(figures) arrival_port_least] [dict get $::flat(figures) arrival_port_most] \
+          $difference $flat(arrival_ps)]]
+    }
+  }
 }
 
 # ---------------------------------------------------------------- partition edges

@@ -1,6 +1,6 @@
 # ============================================================================
 # own_checks.mk
-# Flat timing, layout figures, SLVT, correlation and stage gates
+# Flat timing, layout figures, SLVT, correlation, stage gates, drop maps
 # ============================================================================
 
 OWN_DIR     ?= $(BUILD)/own
@@ -11,10 +11,6 @@ OWN_CHECKS  := flat-timing layout-figures slvt-share correlation stage-gates
 # Inputs of the placed views. Their flow stages run again when stale, and an
 # empty list takes the databases as they are.
 OWN_PLACED_INPUTS ?= $(FLOW_DIR)/%/5_dpl.odb $(PORT_VIEWS)/eqi_port.lef
-
-# Parasitics of the extracted side of the correlation, either signoff (its
-# SS.spef) or own (the router's extraction of final.odb)
-CORRELATION_PARASITICS ?= signoff
 
 .PHONY: own-checks own-checks-placed placed-views $(OWN_CHECKS) $(addsuffix -placed,flat-timing layout-figures slvt-share)
 
@@ -111,18 +107,18 @@ slvt-share-placed:
 # ============================================================================
 # Correlation
 # ============================================================================
-# The worst endpoints at global route first, then the same endpoints with
-# extracted parasitics.
+# One netlist: the worst endpoints of the database that leaves global
+# routing, timed with the estimate, then the same netlist after detailed
+# routing, extracted. Routed repair comes after, so it cannot move the
+# comparison.
 
-correlation_spef = $(if $(filter own,$(CORRELATION_PARASITICS)),,$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef)
-correlation_run  = env $($(1)_ENV) FLOW_OUTPUT=$(OWN_DIR)/correlation/$(1) \
-                   CORRELATION_ENDPOINTS=$(OWN_DIR)/correlation/$(1)_grt.tsv $(2) $(PNR) scripts/correlation.tcl
+correlation_run = env $($(1)_ENV) FLOW_OUTPUT=$(OWN_DIR)/correlation/$(1)/session \
+                  CORRELATION_DIR=$(OWN_DIR)/correlation/$(1) $(2) $(PNR) scripts/correlation.tcl
 
 correlation:
-	@status=0; $(foreach level,$(OWN_LEVELS),echo "---- $(level)"; rm -f $(OWN_DIR)/correlation/$(level)_grt.tsv; \
+	@status=0; $(foreach level,$(OWN_LEVELS),echo "---- $(level)"; rm -rf $(OWN_DIR)/correlation/$(level); \
 	  ( $(call quiet_run,$(call correlation_run,$(level),CORRELATION_STAGE=grt FLOW_INPUT=$(FLOW_DIR)/$(level)/7_grt.odb),$(OWN_DIR)/correlation/$(level)-grt.log) ) \
-	  && ( $(call quiet_run,$(call correlation_run,$(level),CORRELATION_STAGE=extracted FLOW_INPUT=$(FLOW_DIR)/$(level)/final.odb \
-	       CORRELATION_SPEF=$(call correlation_spef,$(level))),$(OWN_DIR)/correlation/$(level).log) ) \
+	  && ( $(call quiet_run,$(call correlation_run,$(level),CORRELATION_STAGE=routed FLOW_INPUT=$(FLOW_DIR)/$(level)/8_drt.odb),$(OWN_DIR)/correlation/$(level).log) ) \
 	  || status=1;) exit $$status
 
 # ============================================================================
@@ -133,3 +129,23 @@ stage-gates:
 	@$(call quiet_run,$(PYTHON) scripts/stage_gates.py \
 	  $(foreach level,$(OWN_LEVELS),--level $(level) $(FLOW_DIR)/$(level)/reports $(SIGNOFF_OUT)/$(level)/report.json), \
 	  $(OWN_DIR)/stage_gates.log)
+
+# ============================================================================
+# Drop maps
+# ============================================================================
+# Maps of the top's static drop by layer, from the sign-off's layout and
+# power, and the drop at the worst place split by layer. A picture for the
+# run records, not a check: the sign-off's drop figure stands.
+
+IR_MAP_DIR ?= $(OWN_DIR)/ir
+
+.PHONY: ir-map
+ir-map:
+	@block_mw=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+	  $(SIGNOFF_OUT)/eqi_port/report.json) || { echo "FAIL ir_map: no partition power in $(SIGNOFF_OUT)/eqi_port"; exit 1; }; \
+	mkdir -p $(IR_MAP_DIR); \
+	env QT_QPA_PLATFORM=offscreen IR_SIGNOFF=$(SIGNOFF_OUT)/eqi_top IR_OUT=$(IR_MAP_DIR) IR_SOURCES=$(FLOW_DIR)/eqi_top \
+	  IR_BLOCK_MW=$$block_mw IR_VOLTS=0.7 $(OPENROAD) -no_splash -gui -exit scripts/ir_map.tcl > $(IR_MAP_DIR)/map.log 2>&1 \
+	  || { tail -5 $(IR_MAP_DIR)/map.log; exit 1; }; \
+	grep '^ir_map\|Percentage' $(IR_MAP_DIR)/map.log; \
+	$(PYTHON) scripts/ir_map.py --maps $(IR_MAP_DIR) --png $(IR_MAP_DIR)/NET.png

@@ -20,14 +20,19 @@ FACTOR_MIN = 0.33
 FACTOR_MAX = 3.0
 NET_SHARE_MIN = 95.0
 LINEARITY_MAX_PCT = 1.0
+CLOCK_NETS_MIN = 20
 # Pull of each factor towards 1, relative to its own data, for layers
-# that carry little wire. A layer under SHARE_MIN of the estimate keeps 1.
+# that carry little wire. A layer under SHARE_MIN of the estimate keeps 1,
+# or, in the paths method, takes the factor fitted over all nets.
 RIDGE = 0.02
 SHARE_MIN = 0.01
-WINDOW_PS = 25.0
 
-# Columns of the per-net values
+# Columns of the per-net values. The layer group sets the layer values,
+# which the global-route estimate applies to every net; the clock group is
+# fitted apart for the clock wire value.
 KINDS = {"capacitance": 0, "resistance": 1}
+GROUPS = ("layer", "clock")
+LABELS = {"layer": "Layers", "clock": "Clock"}
 
 
 def fail(rule, message):
@@ -112,7 +117,7 @@ def ridge_fit(columns, target):
 
 
 class Level:
-    def __init__(self, name, folder):
+    def __init__(self, name, folder, method):
         self.name = name
         self.folder = folder
         for stage in ("grt", "routed"):
@@ -123,30 +128,49 @@ class Level:
         extracted = read_spef(folder / "routed.spef")
         placed = read_spef(folder / "placement.spef")
         parts = {key: read_spef(folder / f"grt_{key}.spef") for key in self.layers + ["vias"]}
-        clock = set((folder / "grt.clock_nets").read_text().split())
         grt_lengths = read_lengths(folder / "grt_length.txt")
         routed_lengths = read_lengths(folder / "routed_length.txt")
 
+        # ------------------------------------------------------------ clock nets of both databases
+        self.clock = set((folder / "grt.clock_nets").read_text().split())
+        routed_clock = set((folder / "routed.clock_nets").read_text().split())
+        self.clock_mismatch = len(self.clock ^ routed_clock)
+
         # ------------------------------------------------------------ nets of both sides
+        # The paths method fits the layer values over the data nets of the
+        # worst setup paths and the clock nets, which every path crosses.
         wired = [net for net, (c, r) in estimate.items() if c > 0]
-        self.nets = [net for net in wired if net in extracted and net in routed_lengths]
-        self.share = 100.0 * len(self.nets) / max(1, len(wired))
-        self.estimate = np.array([estimate[net] for net in self.nets])
-        self.extracted = np.array([extracted[net] for net in self.nets])
-        self.parts = {key: np.array([part.get(net, (0.0, 0.0)) for net in self.nets]) for key, part in parts.items()}
-        self.routed = {key: np.array([routed_lengths[net].get(key, 0.0) for net in self.nets])
-                       for key in self.layers + ["vias"]}
-        self.grt_length = {key: sum(lengths.get(key, 0.0) for lengths in grt_lengths.values())
-                           for key in self.layers + ["vias"]}
-        signal = [net for net in self.nets if net not in clock and net in placed]
+        nets = [net for net in wired if net in extracted and net in routed_lengths]
+        self.share = 100.0 * len(nets) / max(1, len(wired))
+        path_nets = set(name.replace("\\", "") for name in (folder / "grt.path_nets").read_text().split())
+        self.path_nets = len(path_nets)
+        self.data_nets = len([net for net in nets if net in path_nets and net not in self.clock])
+        members = {
+            "layer": [net for net in nets if method != "paths" or net in path_nets or net in self.clock],
+            "clock": [net for net in nets if net in self.clock],
+            "all": nets,
+        }
+        self.groups = {}
+        for group, members in members.items():
+            self.groups[group] = {
+                "nets": members,
+                "estimate": np.array([estimate[net] for net in members]).reshape(-1, 2),
+                "extracted": np.array([extracted[net] for net in members]).reshape(-1, 2),
+                "parts": {key: np.array([part.get(net, (0.0, 0.0)) for net in members]).reshape(-1, 2)
+                          for key, part in parts.items()},
+                "routed": {key: np.array([routed_lengths[net].get(key, 0.0) for net in members])
+                           for key in self.layers + ["vias"]},
+                "global": {key: sum(grt_lengths.get(net, {}).get(key, 0.0) for net in members)
+                           for key in self.layers + ["vias"]},
+            }
+        signal = [net for net in self.groups["layer"]["nets"] if net not in self.clock and net in placed]
         self.placed = np.array([placed[net] for net in signal])
         self.placed_extracted = np.array([extracted[net] for net in signal])
 
         # ------------------------------------------------------------ one layer at a time adds up
-        summed = sum(self.parts[key] for key in self.layers + ["vias"])
-        self.linearity = max(100.0 * abs(summed[:, i].sum() - self.estimate[:, i].sum()) / self.estimate[:, i].sum()
-                             for i in KINDS.values())
-        self.endpoints = [line.split("\t") for line in (folder / "endpoints_routed.tsv").read_text().splitlines()]
+        summed = [sum(part.get(net, (0.0, 0.0))[i] for part in parts.values() for net in nets) for i in KINDS.values()]
+        whole = [sum(estimate[net][i] for net in nets) for i in KINDS.values()]
+        self.linearity = max(100.0 * abs(part - total) / total for part, total in zip(summed, whole))
 
         # ------------------------------------------------------------ inputs, for the record
         self.sources = {}
@@ -155,34 +179,36 @@ class Level:
                 self.sources[path] = digest(path) if Path(path).exists() else "missing"
 
 
-def stack(levels, keys, source, index=None):
-    """One column per key over the nets of all levels."""
+def stack(levels, group, keys, source, index=None):
+    """One column per key over the nets of one group of all levels."""
     blocks = []
     for level in levels:
-        table = getattr(level, source)
+        table = level.groups[group][source]
+        size = len(level.groups[group]["nets"])
         blocks.append(np.column_stack([
-            (table[key] if index is None else table[key][:, index]) if key in table else np.zeros(len(level.nets))
-            for key in keys]))
+            (table[key] if index is None else table[key][:, index]) if key in table else np.zeros(size)
+            for key in keys]).reshape(size, len(keys)))
     return np.vstack(blocks)
 
 
-def fit(levels, layers, kind, method):
+def fit(levels, group, layers, kind, method, fallback=None):
     """Factors on the estimate of each layer (and of the vias for resistance)."""
     index = KINDS[kind]
     keys = layers + (["vias"] if kind == "resistance" else [])
-    estimate = stack(levels, keys, "parts", index)
-    target = np.concatenate([level.extracted[:, index] for level in levels])
+    estimate = stack(levels, group, keys, "parts", index)
+    target = np.concatenate([level.groups[group]["extracted"][:, index] for level in levels])
     totals = estimate.sum(axis=0)
     used = [i for i, total in enumerate(totals) if total >= SHARE_MIN * totals.sum()]
     factors = dict.fromkeys(keys, 1.0)
+    factors.update(fallback or {})
 
-    if method == "nets":
+    if method in ("nets", "paths"):
         # Least squares of each net's extracted value on its layer estimates
         solved = ridge_fit(estimate[:, used], target)
     else:
         # Extracted value per um (or per via) of each layer from the routed
         # wires, then the ratio of extracted to estimated sums by layer
-        routed = stack(levels, keys, "routed")
+        routed = stack(levels, group, keys, "routed")
         if kind == "capacitance":
             routed = routed[:, :len(layers)]
         per_unit = np.linalg.lstsq(routed, target, rcond=None)[0]
@@ -192,24 +218,37 @@ def fit(levels, layers, kind, method):
 
     fitted = estimate @ np.array([factors[key] for key in keys])
     error = lambda model: 100.0 * math.sqrt(((model - target) ** 2).sum() / (target ** 2).sum())
-    stats = {"sum_ratio": float(target.sum() / totals.sum()), "error_before_pct": error(estimate.sum(axis=1)),
-             "error_after_pct": error(fitted), "sum_ratio_after": float(target.sum() / fitted.sum())}
+    stats = {"nets": int(len(target)), "sum_ratio": float(target.sum() / totals.sum()),
+             "error_before_pct": error(estimate.sum(axis=1)), "error_after_pct": error(fitted),
+             "sum_ratio_after": float(target.sum() / fitted.sum())}
     stats["fitted"] = [keys[i] for i in used]
+    stats["from_all_nets"] = [key for key in (fallback or {}) if key not in stats["fitted"]]
     return factors, dict(zip(keys, totals.tolist())), stats
+
+
+def applied_error(levels, group, layers, kind, factors):
+    """Error of one group's nets under another group's factors."""
+    index = KINDS[kind]
+    keys = layers + (["vias"] if kind == "resistance" else [])
+    estimate = stack(levels, group, keys, "parts", index)
+    target = np.concatenate([level.groups[group]["extracted"][:, index] for level in levels])
+    model = estimate @ np.array([factors[key] for key in keys])
+    return 100.0 * math.sqrt(((model - target) ** 2).sum() / (target ** 2).sum()), float(target.sum() / model.sum())
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", nargs=2, metavar=("NAME", "FOLDER"), required=True,
                         help="a level and the folder that fit_rc.tcl wrote for it")
-    parser.add_argument("--method", choices=["nets", "layers"], default="nets",
-                        help="least squares over nets, or ratio of sums by layer")
+    parser.add_argument("--method", choices=["paths", "nets", "layers"], default="paths",
+                        help="least squares over the nets of the worst setup paths or over all nets, "
+                             "or ratio of sums by layer")
     parser.add_argument("--layouts", required=True, help="layouts named in the output")
     parser.add_argument("--parasitics", default="own extraction", help="extraction named in the output")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    levels = [Level(name, Path(folder)) for name, folder in args.level]
+    levels = [Level(name, Path(folder), args.method) for name, folder in args.level]
     layers = []
     for level in levels:
         layers += [layer for layer in level.layers if layer not in layers]
@@ -222,79 +261,127 @@ def main():
         if level.linearity > LINEARITY_MAX_PCT:
             fail("layer_sum", f"{level.name}: the estimates of single layers add up to within {level.linearity:.2f}% "
                               f"of the whole, at most {LINEARITY_MAX_PCT}%")
-        if not level.endpoints:
-            fail("endpoints", f"{level.name}: none in {level.folder / 'endpoints_routed.tsv'}")
+        if level.clock_mismatch:
+            fail("clock_nets", f"{level.name}: {level.clock_mismatch} clock nets are in one database only")
+        if len(level.groups["clock"]["nets"]) < CLOCK_NETS_MIN:
+            fail("clock_nets", f"{level.name}: {len(level.groups['clock']['nets'])} clock nets with parasitics, "
+                               f"at least {CLOCK_NETS_MIN}")
+        if not level.data_nets:
+            fail("paths", f"{level.name}: no data net of the {level.path_nets} nets of the worst paths "
+                          f"has parasitics on both sides")
 
     # ------------------------------------------------------------ fits
-    c_factors, c_sums, c_stats = fit(levels, layers, "capacitance", args.method)
-    r_factors, r_sums, r_stats = fit(levels, layers, "resistance", args.method)
-    per_level = {level.name: (fit([level], layers, "capacitance", args.method)[2],
-                              fit([level], layers, "resistance", args.method)[2]) for level in levels}
+    factors = {}
+    sums = {}
+    stats = {}
+    fallback = {kind: None for kind in KINDS}
+    if args.method == "paths":
+        for kind in KINDS:
+            all_factors, _, all_stats = fit(levels, "all", layers, kind, "nets")
+            fallback[kind] = {key: all_factors[key] for key in all_stats["fitted"]}
+    for group in GROUPS:
+        for kind in KINDS:
+            factors[group, kind], sums[group, kind], stats[group, kind] = fit(
+                levels, group, layers, kind, args.method, fallback[kind] if group == "layer" else None)
+    per_level = {(level.name, group, kind): fit([level], group, layers, kind, args.method)[2]
+                 for level in levels for group in GROUPS for kind in KINDS}
 
+    # Clock nets under the layer values, which is how the global-route
+    # estimate prices them
+    clock_applied = {kind: applied_error(levels, "clock", layers, kind, factors["layer", kind]) for kind in KINDS}
+
+    # Placement estimate of the signal nets
     placed = np.vstack([level.placed for level in levels])
     placed_extracted = np.vstack([level.placed_extracted for level in levels])
     signal = {kind: float(placed_extracted[:, i].sum() / placed[:, i].sum()) for kind, i in KINDS.items()}
 
-    # ------------------------------------------------------------ table
-    print(f"fit_rc: {' and '.join(level.name for level in levels)} against {args.parasitics}, "
-          f"{sum(len(level.nets) for level in levels)} nets, {args.method} method")
-    print()
-    print(f"{'Layer':<8}{'Est. C, pF':>11}{'C factor':>10}{'Est. R, kohm':>14}{'R factor':>10}"
-          f"{'Global':>10}{'Routed':>10}")
-    for key in layers + ["vias"]:
-        if key not in c_stats["fitted"] + r_stats["fitted"]:
-            continue
-        global_length = sum(level.grt_length.get(key, 0.0) for level in levels)
-        routed_length = sum(level.routed[key].sum() for level in levels if key in level.routed)
-        c_text = f"{c_sums[key] / 1e3:11.2f}{c_factors[key]:10.3f}" if key in c_sums else f"{'':21}"
-        print(f"{key:<8}{c_text}{r_sums[key] / 1e3:14.1f}{r_factors[key]:10.3f}"
-              f"{global_length:10.0f}{routed_length:10.0f}")
-    print(f"{'signal':<8}{'':11}{signal['capacitance']:10.3f}{'':14}{signal['resistance']:10.3f}")
-    print("(wire length in um, vias as a count)")
-    print()
-    print(f"{'Level':<10}{'Extr./est. C':>13}{'C error, %':>18}{'Extr./est. R':>14}{'R error, %':>18}")
-    print(f"{'':<10}{'':13}{'before':>9}{'after':>9}{'':14}{'before':>9}{'after':>9}")
-    for name, (c_level, r_level) in list(per_level.items()) + [("together", (c_stats, r_stats))]:
-        print(f"{name:<10}{c_level['sum_ratio']:13.3f}{c_level['error_before_pct']:9.1f}{c_level['error_after_pct']:9.1f}"
-              f"{r_level['sum_ratio']:14.3f}{r_level['error_before_pct']:9.1f}{r_level['error_after_pct']:9.1f}")
+    # Share of the routed clock wire on each layer, which weights the clock
+    # factors into one clock wire value
+    clock_length = {key: sum(level.groups["clock"]["routed"].get(key, np.zeros(0)).sum() for level in levels)
+                    for key in layers}
+    total_length = sum(clock_length.values())
+    clock_shares = {key: value / total_length for key, value in clock_length.items() if value > 0}
 
-    # ------------------------------------------------------------ endpoints
-    # Slack at global route with the values that fit_rc.tcl ran with; a
-    # changed path is one that the routed repair altered.
+    # ------------------------------------------------------------ table
+    nets = {group: sum(len(level.groups[group]["nets"]) for level in levels) for group in GROUPS}
+    print(f"fit_rc: {' and '.join(level.name for level in levels)} against {args.parasitics}, {args.method} method;")
+    print(f"{nets['layer']} nets for the layer values, {nets['clock']} of them clock nets fitted apart")
+    for group in GROUPS:
+        print()
+        print(f"{LABELS[group]:<8}{'Est. C, pF':>11}{'C factor':>10}{'Est. R, kohm':>14}"
+              f"{'R factor':>10}{'Global':>10}{'Routed':>10}")
+        fitted = stats[group, "capacitance"]["fitted"] + stats[group, "resistance"]["fitted"]
+        for key in layers + ["vias"]:
+            if key not in fitted:
+                continue
+            global_length = sum(level.groups[group]["global"].get(key, 0.0) for level in levels)
+            routed_length = sum(level.groups[group]["routed"].get(key, np.zeros(0)).sum() for level in levels)
+            marks = {kind: "*" if key in stats[group, kind]["from_all_nets"] else " " for kind in KINDS}
+            c_sums = sums[group, "capacitance"]
+            c_text = (f"{c_sums[key] / 1e3:11.2f}{factors[group, 'capacitance'][key]:9.3f}{marks['capacitance']}"
+                      if key in c_sums else f"{'':21}")
+            print(f"{key:<8}{c_text}{sums[group, 'resistance'][key] / 1e3:14.1f}"
+                  f"{factors[group, 'resistance'][key]:9.3f}{marks['resistance']}{global_length:10.0f}{routed_length:10.0f}")
+    print(f"{'placed':<8}{'':11}{signal['capacitance']:9.3f}{'':15}{signal['resistance']:9.3f}")
+    print("(wire length in um, vias as a count; placed: signal nets at placement;")
+    print(" *: under 1% of the estimate, so fitted over all nets)")
+
     print()
-    print(f"{'Level':<10}{'Endpoints':>10}{'Changed':>9}{f'Within {WINDOW_PS:.0f} ps':>14}{'Unchanged only':>16}")
-    endpoints = {}
-    for level in levels:
-        rows = [(float(grt), float(routed), changed == "1") for _, grt, routed, changed in level.endpoints]
-        within = [abs(routed - grt) <= WINDOW_PS for grt, routed, _ in rows]
-        kept = [w for w, row in zip(within, rows) if not row[2]]
-        changed = sum(row[2] for row in rows)
-        endpoints[level.name] = {"endpoints": len(rows), "changed_paths": changed}
-        print(f"{level.name:<10}{len(rows):10d}{changed:9d}{100.0 * sum(within) / len(rows):13.1f}%"
-              f"{100.0 * sum(kept) / max(1, len(kept)):15.1f}%")
+    print(f"{'Level':<10}{'Nets':<8}{'Extr./est. C':>13}{'C error, %':>18}{'Extr./est. R':>14}{'R error, %':>18}")
+    print(f"{'':<18}{'':13}{'before':>9}{'after':>9}{'':14}{'before':>9}{'after':>9}")
+    rows = [(level.name, group, per_level[level.name, group, "capacitance"], per_level[level.name, group, "resistance"])
+            for level in levels for group in GROUPS]
+    rows += [("together", group, stats[group, "capacitance"], stats[group, "resistance"]) for group in GROUPS]
+    for name, group, c_level, r_level in rows:
+        print(f"{name:<10}{group:<8}{c_level['sum_ratio']:13.3f}{c_level['error_before_pct']:9.1f}"
+              f"{c_level['error_after_pct']:9.1f}{r_level['sum_ratio']:14.3f}{r_level['error_before_pct']:9.1f}"
+              f"{r_level['error_after_pct']:9.1f}")
+    print(f"{'together':<10}{'clock':<8}{clock_applied['capacitance'][1]:13.3f}{'':9}{clock_applied['capacitance'][0]:9.1f}"
+          f"{clock_applied['resistance'][1]:14.3f}{'':9}{clock_applied['resistance'][0]:9.1f}  under the layer values")
 
     # ------------------------------------------------------------ bounds
-    factors = [(f"C {key}", value) for key, value in c_factors.items()] + \
-              [(f"R {key}", value) for key, value in r_factors.items()] + \
-              [(f"signal {kind}", value) for kind, value in signal.items()]
-    outside = [f"{name} {value:.3f}" for name, value in factors if not FACTOR_MIN <= value <= FACTOR_MAX]
+    bounded = [(f"{LABELS[group].lower()} {kind[0].upper()} {key}", value)
+               for (group, kind), table in factors.items() for key, value in table.items()]
+    bounded += [(f"placed {kind}", value) for kind, value in signal.items()]
+    outside = [f"{name} {value:.3f}" for name, value in bounded if not FACTOR_MIN <= value <= FACTOR_MAX]
     if outside:
         fail("factor_bounds", f"outside {FACTOR_MIN} to {FACTOR_MAX}: {', '.join(outside)}")
 
     # ------------------------------------------------------------ output
     names = " and ".join(level.name for level in levels)
+
+    def layer_table(group):
+        fitted = stats[group, "capacitance"]["fitted"] + stats[group, "resistance"]["fitted"]
+        return {key: {"resistance": round(factors[group, "resistance"][key], 4),
+                      "capacitance": round(factors[group, "capacitance"][key], 4)}
+                for key in layers if key in fitted}
+
+    def fit_record(group):
+        return {kind: {key: value if isinstance(value, list) else round(value, 4)
+                       for key, value in stats[group, kind].items() if key != "fitted"}
+                for kind in KINDS}
+
     result = {
         "generated": f"by flow/tech/fit_rc.tcl and fit_rc.py from {args.layouts}; do not edit",
         "source": f"fit_rc.py, {names} against {args.parasitics}, {args.method} method",
-        "layers": {key: {"resistance": round(r_factors[key], 4), "capacitance": round(c_factors[key], 4)}
-                   for key in layers if key in c_stats["fitted"] + r_stats["fitted"]},
-        "vias": {"resistance": round(r_factors["vias"], 4)},
+        "layers": layer_table("layer"),
+        "vias": {"resistance": round(factors["layer", "resistance"]["vias"], 4)},
         "signal": {kind: round(value, 4) for kind, value in signal.items()},
+        "clock": {
+            "layers": layer_table("clock"),
+            "vias": {"resistance": round(factors["clock", "resistance"]["vias"], 4)},
+            "length_shares": {key: round(value, 4) for key, value in clock_shares.items()},
+        },
         "fit": {
             "method": args.method,
-            "capacitance": {key: round(value, 4) for key, value in c_stats.items() if key != "fitted"},
-            "resistance": {key: round(value, 4) for key, value in r_stats.items() if key != "fitted"},
-            "levels": {level.name: {"nets": len(level.nets), **endpoints[level.name], "inputs": level.sources}
+            "layers": fit_record("layer"),
+            "clock": fit_record("clock"),
+            "clock_under_layer_values": {kind: {"error_pct": round(value[0], 4), "sum_ratio": round(value[1], 4)}
+                                         for kind, value in clock_applied.items()},
+            "levels": {level.name: {"path_nets": level.path_nets,
+                                    "layer_nets": len(level.groups["layer"]["nets"]),
+                                    "clock_nets": len(level.groups["clock"]["nets"]),
+                                    "inputs": level.sources}
                        for level in levels},
         },
     }

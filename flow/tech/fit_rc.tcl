@@ -2,8 +2,9 @@
 # fit_rc.tcl
 # Per-net estimates and extraction for the wire fit
 # ============================================================================
-# FIT_STAGE grt reads a globally routed database, FIT_STAGE routed the final
-# one of the same level. Both write into FIT_DIR, which fit_rc.py reads.
+# FIT_STAGE grt reads a globally routed database, FIT_STAGE routed the
+# detailed-routed database of the same netlist. Both write into FIT_DIR,
+# which fit_rc.py reads.
 
 set stage    $::env(FIT_STAGE)
 set fit_dir  $::env(FIT_DIR)
@@ -33,6 +34,16 @@ set stream [open $fit_dir/$stage.source w]
 puts $stream [join [list $::env(FLOW_INPUT) $spef_in] \n]
 close $stream
 
+# Clock nets, which are fitted apart from the signal nets
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
+}
+if {![llength $clock_nets]} { stop clock_nets "no clock net in $::env(FLOW_INPUT)" }
+set stream [open $fit_dir/$stage.clock_nets w]
+puts $stream [join [lsort $clock_nets] \n]
+close $stream
+
 # ============================================================================
 # Global route: the estimate, one layer at a time
 # ============================================================================
@@ -42,23 +53,30 @@ if {$stage eq "grt"} {
     stop global_routes "none in $::env(FLOW_INPUT): $message"
   }
 
-  # ---------------------------------------------------------------- worst endpoints
-  # Each path group gives its own worst paths, so the list is cut after sorting.
+  # ---------------------------------------------------------------- nets of the worst paths
+  # The data nets of the worst setup path of each of the worst endpoints,
+  # picked as the correlation picks its endpoints
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-    set pins {}
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      lappend pins [get_full_name $pin]
-      lappend cells [get_property [get_cells -of_objects $pin] ref_name]
+  foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set nets {}
+    foreach point [get_property $end points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} { lappend nets [get_full_name $net] }
     }
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins $cells]
+    lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack] $nets]
   }
-  set stream [open $fit_dir/endpoints.tsv w]
-  foreach end [lrange [lsort -real -index 1 $ends] 0 [expr {$count - 1}]] {
-    puts $stream [join $end \t]
+  set seen {}
+  set path_nets {}
+  foreach end [lsort -real -index 1 $ends] {
+    lassign $end name slack nets
+    if {[dict exists $seen $name]} { continue }
+    dict set seen $name 1
+    foreach net $nets { dict set path_nets $net 1 }
+    if {[dict size $seen] == $count} { break }
   }
+  if {![dict size $path_nets]} { stop paths "no setup path in $::env(FLOW_INPUT)" }
+  set stream [open $fit_dir/grt.path_nets w]
+  puts $stream [join [lsort [dict keys $path_nets]] \n]
   close $stream
 
   # ---------------------------------------------------------------- layer values
@@ -104,26 +122,18 @@ if {$stage eq "grt"} {
   source $tech(rc)
   estimate_parasitics -placement -spef_file $fit_dir/placement.spef
 
-  # Clock nets, which placement prices with the clock values
-  set stream [open $fit_dir/grt.clock_nets w]
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { puts $stream [$net getName] }
-  }
-  close $stream
-
   set stream [open $fit_dir/grt.layers w]
   puts $stream [join $layers \n]
   close $stream
   report_wire_length -net * -global_route -verbose -file $fit_dir/grt_length.txt
-  puts "fit_rc: [llength $layers] layers and vias of $level estimated one at a time"
+  puts "fit_rc: [llength $layers] layers and vias of $level estimated one at a time,\
+    [llength $clock_nets] clock nets, [dict size $path_nets] nets on the worst paths"
   exit 0
 }
 
 # ============================================================================
-# Routed: extraction and the same endpoints
+# Routed: extraction
 # ============================================================================
-
-if {![file exists $fit_dir/endpoints.tsv]} { stop inputs "no $fit_dir/endpoints.tsv, which FIT_STAGE grt writes" }
 
 # A database without detailed routes extracts to nothing.
 with_output_to_variable lengths { report_wire_length -summary -detailed_route }
@@ -147,45 +157,4 @@ if {$unannotated < 0 || $share > $unannotated_pct} {
   stop annotation [format "%d drivers without parasitics (%.2f%%), at most %.2f%%" $unannotated $share $unannotated_pct]
 }
 report_wire_length -net * -detailed_route -verbose -file $fit_dir/routed_length.txt
-
-# ---------------------------------------------------------------- path changes
-# A path counts as changed where the routed repair swapped a cell on it or
-# put a buffer between two of its cells.
-proc find_object {name} {
-  set pin [sta::find_pin $name]
-  if {$pin eq "" || $pin eq "NULL"} {
-    set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
-  }
-  return $pin
-}
-
-proc path_changed {pins cells} {
-  set last_cell ""
-  set last_net ""
-  foreach name $pins cell $cells {
-    set pin [find_object $name]
-    if {$pin eq ""} { return 1 }
-    set instance [get_cells -of_objects $pin]
-    if {[get_property $instance ref_name] ne $cell} { return 1 }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    set instance [get_full_name $instance]
-    if {$instance eq ""} { set instance $name }
-    if {$last_cell ne "" && $instance ne $last_cell && $net ne $last_net} { return 1 }
-    set last_cell $instance
-    set last_net $net
-  }
-  return 0
-}
-
-set source [open $fit_dir/endpoints.tsv]
-set target [open $fit_dir/endpoints_routed.tsv w]
-foreach line [split [string trim [read $source]] \n] {
-  lassign [split $line \t] endpoint slack pins cells
-  set pin [find_object $endpoint]
-  set routed [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
-  if {![string is double -strict $routed]} { set routed nan }
-  puts $target [join [list $endpoint $slack $routed [path_changed $pins $cells]] \t]
-}
-close $source
-close $target
 puts "fit_rc: extraction of $level written"

@@ -246,7 +246,21 @@ def main():
     lines.append("")
     lines.append(f"set_wire_rc -signal -resistance {SIGNAL_RC[0] * signal.get('resistance', 1.0):.5e}"
                  f" -capacitance {SIGNAL_RC[1] * signal.get('capacitance', 1.0):.5e}")
-    lines.append("set_wire_rc -clock -layer M5")
+
+    # Clock wires take their own fit, weighted by the share of routed clock
+    # wire on each layer. Global-route estimates price every net by the
+    # layer values above, clock nets included.
+    clock = fit.get("clock", {})
+    shares = clock.get("length_shares", {})
+    if shares:
+        clock_rc = [0.0, 0.0]
+        for layer, share in shares.items():
+            factors = clock.get("layers", {}).get(layer, {})
+            clock_rc[0] += share * LAYER_RC[layer][0] * factors.get("resistance", 1.0)
+            clock_rc[1] += share * LAYER_RC[layer][1] * factors.get("capacitance", 1.0)
+        lines.append(f"set_wire_rc -clock -resistance {clock_rc[0]:.5e} -capacitance {clock_rc[1]:.5e}")
+    else:
+        lines.append("set_wire_rc -clock -layer M5")
     note = "# no correlation fit yet: platform values\n" if not fit else f"# fitted: {fit.get('source', args.fit)}\n"
     write(out / "rc.tcl", note + "\n".join(lines) + "\n")
 

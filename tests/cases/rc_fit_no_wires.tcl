@@ -1,6 +1,6 @@
 # ============================================================================
 # rc_fit_no_wires.tcl
-# Bad layout: a final database without its detailed routes
+# Bad layout: a routed database without its wires
 # ============================================================================
 
 source [file join [file dirname [info script]] .. .. flow load.tcl]

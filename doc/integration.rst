@@ -11,57 +11,264 @@ Mudstone-EQI Integration Notes
 1. Placement in the chip
 ========================
 
-``eqi_top`` is a 2:1 rectangle. Descriptors and dequeue events from the
-traffic manager enter on the south edge, descriptors and hold masks toward the
-queue manager leave on the north edge, and the management stream and both
-resets use the west edge. Scan ports are on the east edge. Within each edge
-the pins of port p lie in the column of the partition that serves it (port c
-in the south row of column c, port 7 - c in the north row).
+``eqi_top`` is a hard block of 473.04 x 236.52 um, a 2:1 rectangle with the
+eight ``eqi_port`` partitions in two rows of four. Descriptors and dequeue
+events from the traffic manager enter on the south edge, and descriptors and
+hold masks toward the queue manager leave on the north edge. The management
+stream, both clocks and both resets use the west edge, and the scan ports the
+east edge.
 
-The block routes on M1 to M7 and uses two of every three M7 tracks. The
-remaining third of the M7 tracks over the whole block is left free for the
-chip's own buses. Power enters on M9 from bumps at a 50 um pitch, and the
-block's mesh on M8 and M9 must be joined to the chip's grid there.
+The signal pins are listed below by edge. Positions are those of run r04b,
+counted from the block's origin.
+
+=====  =====  =====  ===============================================  ==================
+Edge   Layer  Pins   Ports                                            Span (um)
+=====  =====  =====  ===============================================  ==================
+South  M5     944    ``desc_in_valid``, ``desc_in_data``,             x = 40.2 to 451.7
+                     ``deq_in_valid``, ``deq_in_data``
+North  M5     1,032  ``desc_out_valid``, ``desc_out_data``,           x = 40.1 to 451.8
+                     ``hold_mask``
+West   M4     136    Management stream, ``core_clk``, ``mgmt_clk``,   y = 28.6 to 207.4
+                     ``core_rst_n``, ``mgmt_rst_n``
+East   M4     141    ``scan_en``, ``scan_in``, ``scan_out``           y = 12.8 to 223.3
+=====  =====  =====  ===============================================  ==================
+
+Every signal pin is 0.024 x 0.084 um. On the south and north edges the pins
+of port p stand beside the partition pins that they connect to, at least
+0.096 um apart. Each column's stretch of edge therefore carries two ports,
+port c of the south row and port 7 - c of the north row, and the wires of the
+far row cross the near row on M7. On the west edge the management inputs
+lie below the row channel, the clocks and resets in it (``core_rst_n`` at
+y = 115.0, ``core_clk`` at 117.0, ``mgmt_clk`` at 119.0 and ``mgmt_rst_n`` at
+121.0 um) and the management outputs above it. On the east edge the chains of the south row lie below the
+row channel, those of the north row above it, and the top's own chains and
+``scan_en`` (y = 113.5 um) in it.
+
+The block routes its signals on M2 to M7, and its power mesh takes M8 and M9.
+One third of the M7 tracks over the whole block is reserved for the chip's
+own buses. These are the vertical tracks at x = 0.144 + 0.192k um from the
+block's origin. The block's M7 track grid leaves them out, so it keeps two of
+every three tracks for itself. In the DEF of run r04b every M7 wire, strap
+and via of the block lies on its own two tracks. The flow does not check this
+on each layout.
 
 2. Resets
 =========
 
-``core_rst_n`` must be held low for at least 160 cycles of a running
-``core_clk``, because each partition clears its memories one row a cycle
-during reset. Descriptors and dequeue events are ignored while the core
-domain is in reset and in the first two cycles after it (Interface
-Specification, section 6.1). Depth and drain counters restart from zero, so
-the queue manager must be reset or flushed together with ``core_rst_n``.
-Dequeue events for descriptors counted before a core reset would otherwise
-find their queues at zero. Such events are dropped and counted in
-``DEQ_DROPPED``, and they never wrap a counter or hold a queue, but the depth
-seen by reclaim is wrong until the queue manager is flushed.
+Both resets are asynchronous inputs, active low, and each is synchronized by
+two flip-flops in every domain that it resets. The effect of a reset of one
+domain alone is given in the Interface Specification, section 6, and is
+summarized below.
 
-``mgmt_rst_n`` resets only the management side. Descriptors and dequeue
-events are not interrupted by it.
+================  ==============================  ==================================================
+Reset             Held low                        Effect
+================  ==============================  ==================================================
+``core_rst_n``    At least 160 cycles of a        Descriptors and dequeue events ignored, outputs
+                  running ``core_clk``            cleared, tables, counters, pools and all registers
+                                                  reset, both crossing FIFOs reset, an open request
+                                                  answered with status 5 (section 6.1)
+``mgmt_rst_n``    Two rising edges of             Management side and both crossing FIFOs reset, an
+                  ``mgmt_clk``                    open request left without a response, descriptors,
+                                                  dequeue events and every register unaffected
+                                                  (section 6.2)
+================  ==============================  ==================================================
 
-3. Hold mask
-============
+After a core reset, descriptors and dequeue events sampled at the first two
+rising edges of ``core_clk`` that see ``core_rst_n`` high are ignored, and
+those from the third edge on are processed. After a management reset,
+``mgmt_in_ready`` stays low until the core side holds no request from before
+the reset, so the first request beat is presented when ``mgmt_in_ready``
+rises. Software that may reset the management domain alone must time out an
+open request, because that request gets no response.
 
-``hold_mask[d]`` of a port rises in the same cycle as the first descriptor for
-dedicated queue d leaves the block, and falls when the last older descriptor
-of the flow's class queue has been dequeued. The queue manager must write a
-descriptor to a held queue and must not serve it until the bit falls. A held
-queue does not delay other queues.
+The queue manager must be reset or flushed together with ``core_rst_n``.
+Depth and drain counters restart from zero, and ``hold_mask`` is low
+throughout the reset, so it protects no queue that was held when the reset
+began. Dequeue events for descriptors counted before the reset find their
+queues at zero. Such events are dropped and counted in ``DEQ_DROPPED``, and
+they never wrap a counter or hold a queue, but the depth that reclaim sees is
+wrong until the queue manager is flushed.
 
-4. Timing
-=========
+3. Queue manager
+================
+
+Each port takes at most one descriptor and one dequeue event in every cycle
+and sends at most one descriptor, with no back-pressure in either direction
+(Interface Specification, section 2.1). The queue manager writes every descriptor to the queue named by its
+egress field, dedicated queues included, and sends one dequeue event for
+every descriptor that it takes from a queue.
+
+``hold_mask[d]`` of a port rises in the same cycle as the first descriptor
+for dedicated queue d leaves the block, and falls after the last older
+descriptor of the flow's class queue has been dequeued (Interface
+Specification, sections 3.4 and 4.6). The queue manager may write to a held
+queue but must not serve it until the bit falls. A held queue does not delay
+other queues.
+
+4. Clocks and timing
+====================
+
+The clocks are listed below with the uncertainty that the block's
+constraints assume. The chip's clocks must stay within it at the block's
+pins. Both clocks are asynchronous to each other and to the chip's other
+clocks. Timing uses a derate of 5% (0.95 early, 1.05 late) on cell and net
+delays.
+
+============  =========  ==========  =================  ================
+Clock         Function   Shift       Setup uncertainty  Hold uncertainty
+============  =========  ==========  =================  ================
+``core_clk``  1.176 ns   10 ns       35 ps              8 ps
+``mgmt_clk``  2.0 ns     10 ns       60 ps              8 ps
+============  =========  ==========  =================  ================
+
+The insertion delay from each clock pin to the block's registers is listed
+below. It is the mean arrival at the registers, as measured by the whole
+sign-off of run r03, and is not yet final. The partition's own clock pin is
+driven early by its insertion delay (171 ps at SS in the same run), so the
+top's registers and the partitions' registers see one arrival.
+
+============  ======  ======  ======
+Clock pin     SS      TT      FF
+============  ======  ======  ======
+``core_clk``  436 ps  331 ps  272 ps
+``mgmt_clk``  96 ps   70 ps   56 ps
+============  ======  ======  ======
 
 The port budgets in the Design Plan, section 6, are the delays outside the
-block, counted from the mean clock arrival at the block's port registers.
-Both clocks are asynchronous to each other and to the chip's other clocks.
-The management stream can be paused at any beat by either side.
+block, counted from the mean clock arrival at the block's port registers, that
+is the clock pin plus the insertion delay above. The chip's registers that
+face the block must therefore be balanced to that arrival. Every minimum
+delay is zero, so an input may change from the mean arrival on and an output
+changes no earlier than it. The port registers lie within 31.4 ps of their
+mean at SS on ``core_clk`` and within 3.9 ps on ``mgmt_clk`` (run r03), each
+within 5% of its period. The management stream can be paused at any beat by
+either side.
 
-5. Scan
+5. Power
+========
+
+The block's supply pins are vertical M9 straps of VDD and VSS, 2 um wide over
+the whole height of the block. They alternate 3.12 um apart, so each net
+repeats every 6.24 um, with 75 straps of each net in run r04b. The block's
+grid as built is listed below. The partitions' M6 straps are their supply
+pins, and the top's M7 straps join them to M8 by via stacks.
+
+======  =======  ====================  ============================================
+Layer   Width    Each net every        Role
+        (um)
+======  =======  ====================  ============================================
+M1, M2  0.018    0.54 um               Rails of every row
+M5      0.12     5.4 um (top),         Straps, crossing the register files in the
+                 2.7 um (partition)    partition
+M6      0.288    5.4 um                Straps, the partitions' supply pins
+M7      0.032    1.92 um               One track of the top's share, joining M8
+                                       to M6
+M8      1.7      5.4 um                Mesh, each strap over a partition pin of its
+                                       own net
+M9      2.0      6.24 um               Mesh, the block's supply pins
+======  =======  ====================  ============================================
+
+The drop analysis assumes bumps on a 50 um pitch with 16 um pads, VDD and VSS
+in a checkerboard. The bump centres are at (25 + 50i, 25 + 50j) um from the
+block's origin, 9 x 5 bumps over the block, with VDD where i + j is even
+(23 VDD, 22 VSS). Each pad lands on the two or three M9 straps of its own net
+below it, and the analysis feeds each of them every 2 um along the pad (552
+points on VDD and 408 on VSS in run r04b). The chip's bump map must match
+this, or the drop must be analysed again on the chip's own map.
+
+The block's power and static drop are listed below. The power is that of the
+whole sign-off of run r03 at TT (0.70 V) on the sustained workload, with
+each partition drawing its own signed-off power at its M6 pins. The top's
+latest drop comes from the drop check alone on the present grid in run
+r04a. None of these figures is final.
+
+==========================  ================  ====================================
+Figure                      Value             Run
+==========================  ================  ====================================
+Power, whole block          462.6 mW          r03
+Current, whole block        661 mA            r03 (462.6 mW at 0.70 V)
+Power, one partition        56.9 mW           r03
+Static drop, top, VDD       0.44% (3.1 mV)    r04a, against the top's 2.0%
+Static drop, top, VSS       0.35% (2.5 mV)    r04a, against the top's 2.0%
+Static drop, partition      0.32% (2.2 mV)    r03, against the partition's 0.5%
+==========================  ================  ====================================
+
+6. Scan
 =======
 
-``scan_en`` must be held low in function and high through a shift. In
-function the scan inputs are ignored and ``scan_out`` carries no function, so
-the chip must not capture ``scan_out`` outside a shift. The block's function
+The block has 70 scan chains. Chains 0 to 63 run through the partitions
+(chain 8p + k is chain k of port p) and chains 64 to 69 through the top's
+own flip-flops. Each chain holds flip-flops of one clock only. In shift both
+clocks run at 10 ns with ``scan_en`` held high, and the constraints allow
+3.0 ns outside the block on every scan input and output. The clock gates take
+``scan_en`` as their test enable, so every gated register shifts.
+
+The chains are listed below. Each flip-flop's scan output is QN, so a chain
+inverts once for each flip-flop and for each inverter on it. The polarity
+is that of the scan shift simulation of run r03 and can change with each
+layout, so test patterns must take it from the hand-off netlist.
+
+======================  ============  =====  =========  ================
+Chains                  Clock         Flops  Polarity   Partition chains
+======================  ============  =====  =========  ================
+8p + 0, 1, 3, 4, 6      ``core_clk``  411    inverting  k = 0, 1, 3, 4, 6
+8p + 2, 5, 7            ``core_clk``  412    true       k = 2, 5, 7
+64, 65, 67              ``core_clk``  544    true       -
+66, 68                  ``core_clk``  545    inverting  -
+69                      ``mgmt_clk``  276    true       -
+======================  ============  =====  =========  ================
+
+A load or unload of the longest chains takes 545 shift cycles, and the 70
+chains hold 29,326 flip-flops. ``scan_en`` must be held low in function. The scan
+inputs are then ignored and ``scan_out`` carries no function, so the chip
+must not capture ``scan_out`` outside a shift. The block's function
 constraints leave the setup of paths from ``scan_in`` and to ``scan_out``
-untimed for this reason, and the shift constraints time them at 10 ns.
+untimed for this reason.
+
+7. Hand-off views
+=================
+
+``make handoff`` gathers the views below in ``build/handoff``.
+
+=============  =========================================================================
+Level          Views
+=============  =========================================================================
+``eqi_port``   GDS, abstract LEF, timing view at SS, TT and FF, netlist, SPEF, constraints
+``eqi_top``    GDS, netlist, SPEF, constraints
+=============  =========================================================================
+
+The register file ``fakeregfile_128x64`` has no layout in the kit. It is an
+empty cell in both GDS files, and the chip must place its own layout of the
+register file there. Both constraint files source the sign-off's SDC helper
+(``/opt/signoff/sdc.tcl``) for the mean clock arrival, which the chip's
+timing flow must provide or replace.
+
+8. Known limits
+===============
+
+The limits below are known at this revision.
+
+* The top is not signed off. Its last whole sign-off (run r03) failed only on
+  the static drop (3.63%, above the present share of 2.0%), which the present
+  grid brings within its share in run r04a, but the top has not been signed
+  off whole since.
+* The register file has a typical timing view only. Its delays are derated
+  by 10%, and every figure through it is an estimate.
+* The worst hold slack of the whole pipe is +0.8 ps at FF (run r03), on the
+  path from ``deq_in_valid[2]`` to its input clock gate. An input that changes
+  before the mean clock arrival, or clock variation beyond the assumed hold
+  uncertainty, takes it below zero.
+* The top's clock tree spans some 180 ps before repair, and its skew is
+  balanced with hold buffers.
+* The sign-off DRC samples windows of the die (36 of 121 in the partition and
+  231 of 1,152 in the top in run r03). Markers of V4.S.1, V4.S.2 and V4.S.3
+  beside the partition's register files were seen in earlier layouts.
+* The kit has no antenna rules and no LVS deck, so antennas are unchecked and
+  the layout is checked by tracing its metal to the cells' pins only.
+* The latest partition layout (run r04b) leaves 267 router violations on M4
+  at the pins of its way-1 register files, and is not yet clean.
+* The epoch boundary is not exact for descriptors within 8 cycles of a tick
+  (Interface Specification, section 4.2), and a register write may apply to
+  descriptors within 32 cycles of its response (section 4.7).
+* Management requests are handled one at a time (Interface Specification,
+  section 5.1).

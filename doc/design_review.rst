@@ -90,3 +90,49 @@ S5    One hash in two classes shared an      serious   The class is part of the 
       entry, and a migration drained the               and of the match                            rule class in the match
       wrong class queue
 ====  =====================================  ========  ==========================================  ==========================================
+
+3. Review of the clock tree and power grid at RTL freeze
+========================================================
+
+The clock tree of the top and its power grid were changed after RTL freeze,
+and the changed sections of the Design Plan (4.1, 5.3 and 5.4) were read
+against the requirements by a reviewer who had no part in them. The cases
+worked were the drop budget, the tree's arrival at a partition register and
+at a top port register, and hold at FF. The findings are listed below.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix or outcome                              Covered by
+====  =====================================  ========  ==========================================  ==========================================
+C1    A hand estimate of spreading from a    serious   The analysis was seen to carry the whole    ``ir`` of ``eqi_top`` and ``make ir-map``
+      16 um pad (about 6 mV) exceeds the               load (459 mW, 81 mA through one             in the final run; the gap stays open
+      M9 drop that the analysis shows                  partition's V6 cuts). The gap is stated
+      (2.2 to 2.9 mV in run r04a)                      in section 5.4 and not explained
+C2    "No layer is near its budget" while    moderate  Text corrected; the core-wide M5, M6 and    ``make ir-map`` lists each layer's worst
+      the top cells' rails take 2.9 of                 M7 straps that feed channel cells are       anywhere
+      3.0 mV, and the feed of channel                  stated
+      cells was not stated
+C3    The partition's load is spread evenly  moderate  Not fixed. A per-segment current from the   Open, listed in the README
+      along its pins, although the nine                partition's own drop run would serve; the
+      register files at its edges draw                 weakness is stated in section 5.4
+      three quarters of it
+C4    The top's share grew from 1.5% to      minor     No change: the shares are the               Lock check of the sign-off
+      2.0% at freeze although 0.78% would              specification's limits, changed with the
+      pass 1.5%                                        outlines at RTL freeze
+C5    Macro power 53 mW against 9 x 4.7 mW;  minor     Corrected to 42.4 mW from the partition's   Document
+      percentages rounded down                         power report; 3.63%, 3.33%, 0.79%
+C6    The M9 phase cannot hold at every      minor     The drift (0.08 um a column, 0.64 um over   ``make ir-map``
+      bump, as 50 um is 8.01 pitches                   the die) is stated
+C7    Two insertion figures (tree 178 to     moderate  The routed arrivals are given by the flat   ``flat-timing`` in the final run
+      191 ps, view arcs 128 to 158 ps) give            timing script: run r04d top registers
+      partition registers up to 68 ps                  414.1 to 452.5 ps, partition registers
+      before a top register                            401.9 to 439.5 ps, means 7.6 ps apart;
+                                                       paths across the edge are timed flat
+C8    "Shares no clock path" is false, so    moderate  Text corrected: the timer gives no          Hold reports of the input ports at SS
+      the 45 ps derate spread is a ceiling             common-path credit to a port timed from a   and FF
+                                                       reference register (0.0 ps in its
+                                                       reports), which is the reading that
+                                                       sign-off applies
+C9    Hold at FF not worked; early clocking  moderate  FF need and hold time stated. Early input   Open, listed in the README
+      dismissed though 60 ps covers most of            registers with chains reordered were not
+      the need                                         tried again
+====  =====================================  ========  ==========================================  ==========================================

@@ -204,22 +204,43 @@ The clock trees are built after placement from the clock-cell list, with
 clock wires estimated on M5 and a skew limit of 40 ps. In the partition one
 tree drives every register and the nine macros. At the top, one ``core_clk``
 tree drives the port registers, the core side of the management logic and
-the eight partition clock pins. The tree builder counts each partition pin's
-insertion delay from the partition's timing view, so the pins are driven
-early by the partition's own tree. The figures of run r02 are listed below
-(SS, estimated clock wires).
+the eight partition clock pins. The partition's timing views carry its
+insertion delay as minimum and maximum clock-tree-path arcs on ``core_clk``
+(128 and 158 ps at SS), written from the routed partition, one corner a
+session. The tree builder balances a sink by those arcs unless told to ignore
+them, so the partition pins are driven early by the partition's own tree and
+no figure is typed in. The figures are listed below (SS, estimated clock
+wires; the flat arrivals are from the flat timing of the routed pipe).
 
-=========================  ==============  ==========  ============
-Tree                       Sinks           Latency     Skew
-=========================  ==============  ==========  ============
-Partition ``core_clk``     3,300           178-191 ps  13 ps
-Top ``core_clk``           2,700 and 8     254-436 ps  182 ps
-Top ``mgmt_clk``           240             118-123 ps  5 ps
-=========================  ==============  ==========  ============
+=========================  ==============  ==========================================
+Tree                       Sinks           Figures
+=========================  ==============  ==========================================
+Partition ``core_clk``     3,300           latency 178-191 ps, skew 13 ps
+Top ``core_clk``           2,700 and 8     partition pins at 269-276 ps, top
+                                           registers at 447-465 ps
+Top ``mgmt_clk``           240             latency 118-123 ps, skew 5 ps
+Flat ``core_clk``, r03     29,100          mean 435.9 ps at the top's registers,
+                                           426.8 ps at the partitions', 9.1 ps apart
+=========================  ==============  ==========================================
 
-The top's tree is long and uneven because its registers lie in strips along
-the whole die. Its skew is repaired with hold buffers (about 6,800 in run
-r02), which is the first thing to improve in the top's clock structure.
+The builder reports a skew of about 180 ps for the top's tree, but that span
+is from the clock gates, which are reached early on purpose, to the last
+register. The registers themselves lie within 20 ps of each other.
+
+Hold at the top's input ports sets its count of hold buffers. An input's
+minimum delay of zero counts from the clock's mean arrival at the registers,
+about 450 ps at SS, and the 5% derates act on the whole of that latency at
+both ends, because the launch is timed from a reference register and shares
+no clock path with the capturing one in the timer's reading (the reports
+give 0.0 ps of common-path credit to a port timed from a reference register). An input register therefore needs its
+data path to exceed the hold time, the 8 ps of uncertainty and some 45 ps
+of derate spread. Its own path from the pin is about 28 ps and the scan
+flip-flop's hold time 11 to 13 ps at SS, so each of the 1,017 input-port
+registers needs 40 to 70 ps at SS and, as the 8 ps do not scale, 27 to 46 ps
+in SS terms at FF. That is one or two delay cells (HB1 to HB4) at the top. Clocking those registers earlier by
+design was tried at the clock-tree stage: at 60 ps early the misses moved
+onto the scan paths between them and the other registers and the input
+misses remained, so the tree stays balanced.
 
 4.2 Resets
 ----------
@@ -307,24 +328,86 @@ about 240 wires a column.
 
 The partition's grid has M1 and M2 rails, M5 straps (0.12 um, each net every
 2.7 um) that cross the macros and join their M4 rails, and M6 straps
-(0.288 um, each net every 5.4 um) that are its supply pins. The top has M7
-straps of one track on its own share only, each net every 1.92 um, M8 straps
-(1.6 um) every 5.4 um, each over a partition supply pin of its own net so
-that every M7 strap joins M8 to M6 by a plain via stack, and M9 straps
-(1.6 um, each net every 12.48 um), which are its supply pins. Bumps stand on
-a 50 um pitch, VDD and VSS in a checkerboard, and each feeds the M9 straps of
-its net under its 16 um pad.
+(0.288 um, each net every 5.4 um) that are its supply pins. The top's grid is
+given below.
+
+==========  =========================================  ==========================================
+Layer       Straps                                     Purpose
+==========  =========================================  ==========================================
+M7          one track (0.032 um), each net every       Via stacks from M8 to the partitions' M6
+            1.92 um, on the top's share only           pins, V6 and V7 of three cuts and more
+M8          1.7 um, each net every 5.4 um              Lateral mesh, each strap over a partition
+                                                       supply pin of its own net
+M9          2.0 um, each net every 6.24 um             Lateral mesh and the block's supply pins
+Bumps       16 um pads, 50 um pitch                    VDD and VSS in a checkerboard
+==========  =========================================  ==========================================
+
+M8 and M9 are as wide as the deck allows with the 1.0 um spacing that wide
+straps need (M8.S.8, M9.S.8, and M9.W.5 bars straps over 2.0 um). M9 is
+phased against the bumps so that a strap of each net lies 1.56 um either
+side of the first column's bump centre, and a pad covers three straps of its
+own net. As 50 um is 8.01 strap pitches, the phase drifts by 0.08 um a bump
+column, 0.64 um over the die, and the outer strap of some pads falls just
+outside it. A
+pad lands on every strap of its net under it along its whole 16 um, so the
+drop analysis is fed at points 2 um apart along each of those straps.
+
+5.4 Static drop
+---------------
 
 The static IR-drop limit of 2.5% of the supply is shared as 0.5% in the
 partition and 2.0% at the top, whose share includes the M8 to M6 via stacks.
 The shares were 1.0% and 1.5% until RTL freeze, when the partition's own drop
-was measured at 0.32%.
-The top is fed from bump points on M9 at a 50 um pitch. The top's drop
-analysis must carry the current of the eight partitions, not only that of its
-own cells. Each partition is drawn at its M6 supply pins with the power of its
-own signed-off run, the nine macros at 1.2 mW each included, and the top's
-drop check fails when a partition run is missing. The eight partitions draw
-about 72 x 1.2 mW for the macros alone.
+was measured at 0.32%. The top's drop analysis carries the current of the
+eight partitions, each drawn at its M6 supply pins with the power of its own
+signed-off run. At the workload that power is 56.9 mW a partition, of which
+the nine register files take 42.4 mW, because their typical-only timing view
+gives each about 4.7 mW of internal power against the 1.2 mW that the
+specification states. The block draws about 460 mW, 0.66 A a rail from 23 or
+22 bumps, so about 29 mA a bump. That load is kept, and the drop figures are
+pessimistic by the difference.
+
+The analysis draws a hard block's current at the middle of each of its supply
+pin shapes. Written as whole straps, the partition's 18 pins of each net put
+its whole load on one column through the middle of the partition, where it
+climbed the single stacks under that column (run r03). The partition's
+abstract therefore gives each M6 strap as segments of about 1.92 um, the
+spacing of the top's M7 straps, so that the load enters along the strap as
+the partition's own grid spreads it. The metal is the same.
+
+The budget below gives the drop that each level of the grid may take at the
+measured load and what the maps of the top's drop show at the worst place of
+each rail. The maps are made by ``make ir-map`` from the sign-off's layout
+and power.
+
+=================================  ==========  ===============  ===============  ===============
+Level                              Budget      Run r03          Pad feed only    Run r04a
+=================================  ==========  ===============  ===============  ===============
+M9 from the bumps                  7.0 mV      18.7 mV          -                2.2 mV
+V8 and M8                          1.0 mV      0.2 mV           -                0.0 mV
+V7 and M7                          1.5 mV      1.5 mV           -                0.0 mV
+V6 and the partition's M6 pins     1.5 mV      5.0 mV           -                0.0 mV
+Top cells' rails, M6 to M1         3.0 mV      -                -                2.9 mV
+Worst, VDD                         14.0 mV     25.4 mV (3.63%)  19.8 mV (2.83%)  5.1 mV (0.73%)
+Worst, VSS                         14.0 mV     23.3 mV (3.33%)  17.4 mV (2.49%)  5.5 mV (0.79%)
+=================================  ==========  ===============  ===============  ===============
+
+In run r03 the worst place of both rails lay on the middle column of a
+partition, and three quarters of the drop was spreading in M9 from point
+feeds. "Pad feed only" is the r03 layout fed along the pads as above, with
+the pins still whole. In run r04a the worst place is a clock buffer of the
+top's own in a channel. The M5, M6 and M7 straps run over the whole core, so
+channel and strip cells are fed by the same stacks as the partitions, down
+to their M1 and M2 rails, which take 2.9 of their 3.0 mV there. The budget
+lines are a series path for a partition and a parallel one for the top's
+cells, so their sum bounds both. A hand estimate of spreading from a 16 um
+pad in a mesh of about 1.26 ohm a square for each net gives about 6 mV at
+the far corner of a bump's area, twice the 2.2 to 2.9 mV that the analysis
+shows on M9. The analysis was seen to carry the whole load (459 mW, and
+81 mA through the V6 cuts of one partition), and the gap is not explained.
+The partition's load is spread evenly along its pins, although its nine
+register files at the west and east edges draw three quarters of it. The
+sign-off's figure of the final run is given in the README.
 
 6. Timing budgets
 =================

@@ -23,7 +23,7 @@ xcheck_bench.eqi_top  := eqi_xcheck_top
 # as the last line other than the simulator's own report.
 define xcheck_run
 mkdir -p $(2); \
-printf '%s\n' -Irtl --timescale 1ns/1ps $(XCHECK_RTL) tb/xcheck/$(xcheck_bench.$(1)).sv > $(2)/$(1).f; \
+printf '%s\n' -Irtl -Itb --timescale 1ns/1ps $(XCHECK_RTL) tb/xcheck/$(xcheck_bench.$(1)).sv > $(2)/$(1).f; \
 start=$$(date +%s.%N); status=0; \
 timeout $(XCHECK_WALL) $(XCHECK_TOOL) sim -f $(2)/$(1).f --top $(xcheck_bench.$(1)) $(3) \
   > $(2)/$(1).log 2>&1 || status=$$?; \

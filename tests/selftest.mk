@@ -121,19 +121,20 @@ check-selftest:
 # ============================================================================
 # Flat timing, layout figures, SLVT, correlation and stage gates
 # ============================================================================
-# These cases start from the placed levels, so they run before any routing.
-# Each check script is seen to fail on one spoiled input: the top's
-# constraints, a layout edit, a DEF edit or a set of gate files.
+# These cases start from the placed levels, so they run before any routing,
+# but for the correlation's, which need the partition's global-route and
+# detailed-route databases. Each check script is seen to fail on one spoiled
+# input: the top's constraints, a layout edit, a DEF edit, a set of gate
+# files or a wire table.
 
 OWN_DIR ?= $(BUILD)/own
-OWN_CASES := flat_fast_clock fig_slow_clock_root slvt_share_high slvt_flops corr_heavy_wires gate_short_margin
+OWN_CASES := flat_fast_clock fig_slow_clock_root slvt_share_high slvt_flops gate_short_margin
 SELFTEST_CASES += $(OWN_CASES)
 
 expect.flat_fast_clock     := setup_func_SS
 expect.fig_slow_clock_root := insertion_delay
 expect.slvt_share_high     := slvt_share_eqi_port
 expect.slvt_flops          := slvt_sequential_eqi_port
-expect.corr_heavy_wires    := correlation
 expect.gate_short_margin   := gate_eqi_port_place
 
 PORT_PLACED := $(FLOW_DIR)/eqi_port/5_dpl.odb
@@ -168,18 +169,32 @@ selftest-slvt_share_high selftest-slvt_flops: selftest-%: $(PORT_PLACED)
 	  $(case_dir)/slvt.log,$(expect.$*))
 
 # ---------------------------------------------------------------- correlation
-# The case builds a clock tree and global routes on the placed partition, and
-# writes their estimate as a SPEF with every capacitance four times larger.
-selftest-corr_heavy_wires: selftest-%: $(PORT_PLACED)
+# corr_heavy_wires estimates the global routes with four times the layer
+# capacitances. corr_other_netlist resizes one buffer of the detailed-routed
+# database, so the two netlists differ. An empty CORRELATION_CASE_INPUTS
+# takes the databases as they are.
+CORRELATION_CASE_INPUTS ?= eqi_port-drt
+CORRELATION_CASES       := corr_heavy_wires corr_other_netlist
+SELFTEST_CASES          += $(CORRELATION_CASES)
+
+expect.corr_heavy_wires   := correlation
+expect.corr_other_netlist := same_netlist
+grt_tech.corr_heavy_wires  = TECH_TCL=$(case_dir)/bad.tech.tcl
+routed.corr_heavy_wires    = $(FLOW_DIR)/eqi_port/8_drt.odb
+routed.corr_other_netlist  = $(case_dir)/bad.odb
+
+correlation_case = env $(eqi_port_ENV) FLOW_OUTPUT=$(case_dir)/correlation/session \
+                   CORRELATION_DIR=$(case_dir)/correlation $(1) $(PNR) scripts/correlation.tcl
+
+.PHONY: $(addprefix selftest-,$(CORRELATION_CASES))
+$(addprefix selftest-,$(CORRELATION_CASES)): selftest-%: $(CORRELATION_CASE_INPUTS)
 	@rm -rf $(case_dir) && mkdir -p $(case_dir)
-	@env $(eqi_port_ENV) FLOW_INPUT=$(PORT_PLACED) FLOW_OUTPUT=$(case_dir)/bad \
+	@env $(eqi_port_ENV) FLOW_INPUT=$(FLOW_DIR)/eqi_port/8_drt.odb FLOW_OUTPUT=$(case_dir)/bad \
 	  $(PNR) tests/cases/$*.tcl > $(case_dir)/edit.log 2>&1 || { tail -5 $(case_dir)/edit.log; exit 1; }
-	@env $(eqi_port_ENV) FLOW_INPUT=$(case_dir)/bad.odb FLOW_OUTPUT=$(case_dir)/correlation CORRELATION_STAGE=grt \
-	  CORRELATION_ENDPOINTS=$(case_dir)/grt.tsv $(PNR) scripts/correlation.tcl > $(case_dir)/grt.log 2>&1 \
-	  || { tail -5 $(case_dir)/grt.log; exit 1; }
-	@$(call caught,env $(eqi_port_ENV) FLOW_INPUT=$(case_dir)/bad.odb FLOW_OUTPUT=$(case_dir)/correlation \
-	  CORRELATION_STAGE=extracted CORRELATION_ENDPOINTS=$(case_dir)/grt.tsv CORRELATION_SPEF=$(case_dir)/bad.spef \
-	  $(PNR) scripts/correlation.tcl,$(case_dir)/correlation.log,$(expect.$*))
+	@$(call correlation_case,$(grt_tech.$*) CORRELATION_STAGE=grt FLOW_INPUT=$(FLOW_DIR)/eqi_port/7_grt.odb) \
+	  > $(case_dir)/grt.log 2>&1 || { tail -5 $(case_dir)/grt.log; exit 1; }
+	@$(call caught,$(call correlation_case,CORRELATION_STAGE=routed FLOW_INPUT=$(routed.$*)),\
+	  $(case_dir)/correlation.log,$(expect.$*))
 
 # ---------------------------------------------------------------- stage gates
 selftest-gate_short_margin: selftest-%:
@@ -244,14 +259,99 @@ SELFTEST_CASES += $(SCAN_CASES) $(XCHECK_CASES)
 # scan_en is low, and the case raises scan_en for a few cycles, which must
 # end the run in BENCH FAIL.
 
-BENCH_CASES := bench_scan_fault
+BENCH_CASES := bench_scan_fault bench_open_window
 SELFTEST_CASES += $(BENCH_CASES)
 
 .PHONY: $(addprefix selftest-,$(BENCH_CASES))
-$(addprefix selftest-,$(BENCH_CASES)): selftest-%:
+selftest-bench_scan_fault: selftest-%:
 	@rm -rf $(case_dir) && mkdir -p $(case_dir)
 	@$(MAKE) --no-print-directory bench-build > $(case_dir)/build.log 2>&1 || { tail -5 $(case_dir)/build.log; exit 1; }
 	@$(BENCH_BIN) $$(grep -v '^#' tests/cases/$*.args) +period_ns=$(BENCH_PERIOD) > $(case_dir)/bench.log 2>&1 || true
 	@verdict=$$(grep -v '^- ' $(case_dir)/bench.log | tail -1); \
 	case "$$verdict" in "BENCH FAIL"*) echo "caught $*: $$(echo $$verdict | cut -c1-100)" ;; \
 	  *) echo "missed $*: last line '$$verdict'"; exit 1 ;; esac
+
+# ---------------------------------------------------------------- open window
+# The bench runs on a copy of the RTL in which the case's sed script changes
+# one line of $(file.bench_open_window). The run must end in BENCH FAIL with
+# the open-window check as its first error and no error of another check.
+file.bench_open_window   := rtl/eqi_mgmt_rx.sv
+expect.bench_open_window := mgmt_window
+
+selftest-bench_open_window: selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)/rtl
+	@cp rtl/*.sv $(case_dir)/rtl/
+	@sed -f tests/cases/$*.sed $(file.$*) > $(case_dir)/$(file.$*)
+	@! cmp -s $(file.$*) $(case_dir)/$(file.$*) || { echo "missed $*: the edit changed nothing"; exit 1; }
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(case_dir) \
+	  BENCH_RTL="$(patsubst rtl/%,$(case_dir)/rtl/%,$(BENCH_RTL))" > $(case_dir)/build.log 2>&1 \
+	  || { tail -5 $(case_dir)/build.log; exit 1; }
+	@$(case_dir)/obj/V$(BENCH_TOP) $$(grep -v '^#' tests/cases/$*.args) +period_ns=$(BENCH_PERIOD) \
+	  > $(case_dir)/bench.log 2>&1 || true
+	@verdict=$$(grep -v '^- ' $(case_dir)/bench.log | tail -1); \
+	others=$$(grep '^ERROR ' $(case_dir)/bench.log | grep -v '^ERROR $(expect.$*) ' | head -1); \
+	case "$$verdict" in \
+	  "BENCH FAIL "*" first $(expect.$*): "*) ;; \
+	  *) echo "missed $*: last line '$$verdict'"; exit 1 ;; \
+	esac; \
+	if [ -n "$$others" ]; then echo "missed $*: another check failed: $$others"; exit 1; fi; \
+	echo "caught $*: $$(grep -m1 '^ERROR $(expect.$*) ' $(case_dir)/bench.log | cut -c7-140)"
+
+# ============================================================================
+# Hand-off views and constraints
+# ============================================================================
+# The constraints and timing-view cases start from the routed partition,
+# which the top's placement needs for its views, the abstract case from the
+# placed top. Each check must pass on the unspoiled files before the case
+# spoils one of them.
+
+HANDOFF_CASES := handoff_input_delay handoff_no_tree_arc handoff_chip_track
+SELFTEST_CASES += $(HANDOFF_CASES)
+
+expect.handoff_input_delay := eqi_port_func_ss
+expect.handoff_no_tree_arc := clock_tree_eqi_port_ss_core_clk
+expect.handoff_chip_track  := chip_tracks_eqi_top
+
+file.handoff_input_delay := eqi_port/eqi_port_func_ss.sdc
+file.handoff_no_tree_arc := eqi_port/eqi_port_ss.lib
+file.handoff_chip_track  := eqi_top/eqi_top.lef
+
+.PHONY: $(addprefix selftest-,$(HANDOFF_CASES))
+
+# $(call handoff_spoil,check command): the check on the unspoiled files, the
+# case's edit, then the check again, which must fail
+define handoff_spoil
+@$(1) > $(case_dir)/good.log 2>&1 || { echo "missed $*: the unspoiled files fail"; tail -5 $(case_dir)/good.log; exit 1; }
+@sed -f tests/cases/$*.sed $(case_dir)/handoff/$(file.$*) > $(case_dir)/bad
+@! cmp -s $(case_dir)/handoff/$(file.$*) $(case_dir)/bad || { echo "missed $*: the edit changed nothing"; exit 1; }
+@mv $(case_dir)/bad $(case_dir)/handoff/$(file.$*)
+@$(call caught,$(1),$(case_dir)/check.log,$(expect.$*))
+endef
+
+# ---------------------------------------------------------------- constraints
+selftest-handoff_input_delay: selftest-%: $(PORT_VIEWS)/eqi_port.lef
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)/handoff/eqi_port
+	@cp $(FLOW_DIR)/eqi_port/final.v $(case_dir)/handoff/eqi_port/eqi_port.v
+	@cp $(FLOW_DIR)/eqi_port/final.spef $(case_dir)/handoff/eqi_port/eqi_port.spef
+	@env TECH_TCL=$(TECH_DIR)/tech.tcl THREADS=$(THREADS) SIGNOFF_MODE=func HANDOFF_LEVEL=eqi_port HANDOFF_MODE=func \
+	  HANDOFF_CORNER=ss HANDOFF_CONSTRAINTS=constraints/eqi_port.sdc HANDOFF_DB=$(FLOW_DIR)/eqi_port/final.odb \
+	  HANDOFF_SPEF=$(FLOW_DIR)/eqi_port/final.spef HANDOFF_OUT=$(case_dir)/handoff/$(file.$*) \
+	  $(PNR) scripts/handoff_sdc.tcl > $(case_dir)/sdc.log 2>&1 || { tail -5 $(case_dir)/sdc.log; exit 1; }
+	$(call handoff_spoil,$(call handoff_timing_check,$(case_dir)/handoff,$(case_dir)/timing,eqi_port,func,ss))
+
+# ---------------------------------------------------------------- timing view
+selftest-handoff_no_tree_arc: selftest-%: $(PORT_VIEWS)/eqi_port.lef
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)/handoff/eqi_port
+	@cp $(PORT_VIEWS)/eqi_port.lef $(PORT_VIEWS)/eqi_port_ss.lib $(case_dir)/handoff/eqi_port/
+	$(call handoff_spoil,$(call handoff_views_check,$(case_dir)/handoff,eqi_port,ss))
+
+# ---------------------------------------------------------------- abstract
+# The top's abstract from its placed database, read without timing views,
+# whose clock-tree arcs need a built tree.
+selftest-handoff_chip_track: selftest-%: eqi_top-dpl
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)/handoff/eqi_top
+	@sed '/^ *set_driving_cell/d' constraints/eqi_top.sdc > $(case_dir)/views.sdc
+	@env $(eqi_top_ENV) FLOW_CORNERS=ss FLOW_CLOCKS_BUILT=1 SDC_FOR_VIEWS=1 FLOW_SDC=$(case_dir)/views.sdc \
+	  FLOW_INPUT=$(FLOW_DIR)/eqi_top/5_dpl.odb FLOW_OUTPUT=$(case_dir)/views FLOW_VIEWS=$(case_dir)/handoff/eqi_top \
+	  $(PNR) flow/top_views.tcl > $(case_dir)/views.log 2>&1 || { tail -5 $(case_dir)/views.log; exit 1; }
+	$(call handoff_spoil,$(call handoff_views_check,$(case_dir)/handoff,eqi_top,))

@@ -62,12 +62,14 @@ Routed repair   1,328         692           2,444         3,115         15 ps ma
 In the layout   about 6,800   5,473         5,447         6,134
 ==============  ============  ============  ============  ============  ============
 
-The routed repair keeps a 15 ps margin because the router reads hold into a
-partition's pins about 22 ps better than sign-off does: the path
-``scan_in[35]`` to ``u_port4/scan_in[3]`` has +24.7 ps in the router's timer
-at FF, alone or with SS loaded, and sign-off read +2.2 ps in r03. The
-difference was not traced. The flat timing of r04d (the router's extraction)
-gives hold +3.2 ps at FF on that path, under the aim of +5 ps.
+The routed repair keeps its 15 ps margin, set in run r02 for paths into the
+partitions, and most of r04d's hold cells come from it (3,115 at that stage).
+The path ``scan_in[35]`` to ``u_port4/scan_in[3]``, the worst at FF in the
+sign-off of r03 (+2.2 ps, with a hold time of 57.2 ps from the partition's
+fast view), reads +24.7 ps in the router's timer on r04d; the two figures come
+from different layouts, so whether the margin can be lowered was not decided.
+The flat timing of r04d (the router's extraction) gives hold +3.2 ps at FF on
+that path, under the aim of +5 ps.
 
 2. Static drop of the top
 =========================

@@ -355,3 +355,33 @@ selftest-handoff_chip_track: selftest-%: eqi_top-dpl
 	  FLOW_INPUT=$(FLOW_DIR)/eqi_top/5_dpl.odb FLOW_OUTPUT=$(case_dir)/views FLOW_VIEWS=$(case_dir)/handoff/eqi_top \
 	  $(PNR) flow/top_views.tcl > $(case_dir)/views.log 2>&1 || { tail -5 $(case_dir)/views.log; exit 1; }
 	$(call handoff_spoil,$(call handoff_views_check,$(case_dir)/handoff,eqi_top,))
+
+# ============================================================================
+# Cases on the signed-off levels
+# ============================================================================
+# The clock arrival check of flat timing needs built trees, so its case reads
+# the sign-off's netlists and parasitics of both routed levels, with the
+# partition's netlist spoiled. make signoff runs it after the sign-off; CI,
+# which routes neither level whole, does not.
+
+ROUTED_CASES := flat_late_partition_clock
+expect.flat_late_partition_clock := arrival_func_SS
+
+.PHONY: check-selftest-routed $(addprefix selftest-,$(ROUTED_CASES))
+
+check-selftest-routed:
+	@passed=0; failed=0; \
+	for case in $(ROUTED_CASES); do \
+	  if $(MAKE) --no-print-directory -j1 selftest-$$case; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "selftest on the routed levels: $$passed caught, $$failed missed"; \
+	[ $$failed -eq 0 ]
+
+selftest-flat_late_partition_clock: selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)/port/layout $(case_dir)/port/parasitics
+	@$(PYTHON) tests/cases/$*.py $(SIGNOFF_OUT)/eqi_port/layout/final.v $(case_dir)/port/layout/final.v
+	@cp $(SIGNOFF_OUT)/eqi_port/parasitics/SS.spef $(case_dir)/port/parasitics/SS.spef
+	@$(call caught,env TECH_TCL=$(TECH_DIR)/tech.tcl THREADS=$(THREADS) FLAT_PNR="$(PNR)" FLAT_OUT=$(case_dir)/flat \
+	  FLAT_TOP=$(SIGNOFF_OUT)/eqi_top FLAT_PORT=$(case_dir)/port FLAT_MODES=func FLAT_CORNERS=SS \
+	  $(PNR) scripts/flat_timing.tcl,$(case_dir)/flat.log,$(expect.$*))

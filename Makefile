@@ -69,31 +69,35 @@ floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.p
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# make check runs each step in a make of its own, goes on past a failure and
-# ends with the count. A step gets at most CI_STEP_LIMIT seconds, and none
-# starts after CI_TIME_LIMIT, which stays under the CI job's own limit. The
-# mutants check fails for as long as the testbench does;
-# CI_SIGNOFF_CHECKS=lock,design,bench leaves it out.
+# make check runs the steps side by side in the order and on the cores that
+# ci.mk gives them, each in a make of its own, and ends with the count. A step
+# gets at most CI_STEP_LIMIT seconds, and none starts after CI_TIME_LIMIT,
+# which stays under the CI job's own limit. CI_CORES is the machine's share
+# for the whole run.
 
+CI_CORES          ?= 15
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
-CI_STEPS          ?= signoff-port flow-port layout-port equiv early-port \
-                     flow-top signoff-top layout-top early-top floorplan-port floorplan-top selftest
+CI_STEPS          ?= signoff-port flow-port flow-top signoff-top layout-port equiv early-port \
+                     layout-top early-top floorplan-port floorplan-top selftest-sources selftest-layout
+
+include ci.mk
 
 check:
-	@mkdir -p $(CI_DIR); : > $(CI_DIR)/steps.txt; passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_STEP_DIR); mkdir -p $(CI_STEP_DIR); start=$$(date +%s); \
+	echo "==== $(words $(CI_STEPS)) steps on $(CI_CORES) cores: top $(CI_CORES_TOP), partition $(CI_CORES_PORT), layout $(CI_CORES_LAYOUT), source self-tests $(CI_CORES_SOURCES)"; \
+	MAKEFLAGS="$(ci_flags)" $(MAKE) --no-print-directory -j$(words $(CI_STEPS)) --output-sync=target ci-steps CI_START=$$start; \
+	echo "==== steps"; \
 	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; start=$$SECONDS; \
-	  limit=$$(( $(CI_TIME_LIMIT) - SECONDS < $(CI_STEP_LIMIT) ? $(CI_TIME_LIMIT) - SECONDS : $(CI_STEP_LIMIT) )); \
-	  if [ $$limit -gt 0 ] && timeout $$limit $(MAKE) --no-print-directory -j1 ci-$$step; then \
-	    passed=$$((passed + 1)); result=PASS; \
-	  else \
-	    failed=$$((failed + 1)); result=FAIL; failures="$$failures $$step"; \
-	  fi; \
-	  printf '==== %s %s, %d s\n' $$result $$step $$((SECONDS - start)) | tee -a $(CI_DIR)/steps.txt; \
+	  cat $(CI_STEP_DIR)/$$step.txt 2>/dev/null || echo "==== FAIL $$step, no result"; \
+	done | tee $(CI_DIR)/steps.txt; \
+	passed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  if grep -q "^==== PASS $$step," $(CI_DIR)/steps.txt; then passed=$$((passed + 1)); else failures="$$failures $$step"; fi; \
 	done; \
-	echo "==== steps"; cat $(CI_DIR)/steps.txt; \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "==== all steps in $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -109,12 +113,18 @@ ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
-# ---------------------------------------------------------------- partition through global placement
-.PHONY: ci-flow-port ci-layout-port ci-equiv
+# ---------------------------------------------------------------- layout of both levels
+# The top places the partition by views of the routed partition.
+.PHONY: ci-flow-port ci-flow-top ci-layout-port ci-layout-top ci-equiv
 ci-flow-port: eqi_port-gpl
+
+ci-flow-top: eqi_top-dpl
 
 ci-layout-port: eqi_port-gpl
 	@$(call layout_checks,eqi_port)
+
+ci-layout-top: eqi_top-gpl
+	@$(call layout_checks,eqi_top)
 
 ci-equiv: equiv
 
@@ -131,15 +141,8 @@ ci-early-top: eqi_top-dpl
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --early $(EARLY_TOP) -j $(THREADS) \
 	  --out $(CI_DIR)/early-top,$(CI_DIR)/early-top.log,"SIGNOFF PARTIAL"*)
 
-# ---------------------------------------------------------------- top through placement
-.PHONY: ci-flow-top ci-layout-top
-ci-flow-top: eqi_top-dpl
-
-ci-layout-top: eqi_top-gpl
-	@$(call layout_checks,eqi_top)
-
 # ---------------------------------------------------------------- floorplan and scan rules
-.PHONY: ci-floorplan-port ci-floorplan-top ci-selftest
+.PHONY: ci-floorplan-port ci-floorplan-top
 ci-floorplan-port: eqi_port-dpl
 	@$(call floorplan_check,eqi_port,$(FLOW_DIR)/eqi_port/5_dpl.def,$(FLOW_DIR)/eqi_port/2_pdn.def,flow) \
 	  2>&1 | grep -v '^\[INFO\|^\[WARNING ORD-0039\|^read \|generated-by'; exit $${PIPESTATUS[0]}
@@ -148,7 +151,17 @@ ci-floorplan-top: eqi_top-dpl
 	@$(call floorplan_check,eqi_top,$(FLOW_DIR)/eqi_top/5_dpl.def,,flow) \
 	  2>&1 | grep -v '^\[INFO\|^\[WARNING ORD-0039\|^read \|generated-by'; exit $${PIPESTATUS[0]}
 
-ci-selftest: check-selftest
+# ---------------------------------------------------------------- self-test cases
+# The cases that read only the sources run from the start of CI, the others
+# once both levels are placed. Together they are every case of check-selftest.
+CI_SELFTEST_SOURCES := bench_scan_fault bench_open_window xcheck_short_reset xcheck_forced_unknown gate_short_margin
+
+.PHONY: ci-selftest-sources ci-selftest-layout
+ci-selftest-sources:
+	@$(MAKE) --no-print-directory check-selftest SELFTEST_CASES="$(filter $(CI_SELFTEST_SOURCES),$(SELFTEST_CASES))"
+
+ci-selftest-layout:
+	@$(MAKE) --no-print-directory check-selftest SELFTEST_CASES="$(filter-out $(CI_SELFTEST_SOURCES),$(SELFTEST_CASES))"
 
 # ============================================================================
 # Sign-off
@@ -157,7 +170,7 @@ ci-selftest: check-selftest
 # own scripts. Only SIGNOFF PASS counts for a level.
 
 SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top \
-                 xcheck flat-timing layout-figures slvt-share correlation stage-gates
+                 xcheck flat-timing layout-figures slvt-share correlation stage-gates selftest-routed
 
 signoff: layout eqi_port-abstract
 	@passed=0; failed=0; \
@@ -177,6 +190,9 @@ signoff-floorplan-top: ci-floorplan-top
 
 # The project's own scripts, on the routed levels and sign-off's results
 $(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures slvt-share correlation stage-gates): signoff-%: %
+
+# The self-test cases that need both levels signed off
+signoff-selftest-routed: check-selftest-routed
 
 # ============================================================================
 # Cleaning

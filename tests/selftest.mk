@@ -215,7 +215,7 @@ SCAN_CASES := scan_chain_swap scan_enable_tied
 expect.scan_chain_swap  := chain 2 .*starts at scan_in\[5\]
 expect.scan_enable_tied := chain [0-9]+ .*matches scan_in at no shift
 
-$(addprefix selftest-,$(SCAN_CASES)): selftest-%:
+$(addprefix selftest-,$(SCAN_CASES)): selftest-%: eqi_port-final
 	@rm -rf $(case_dir) && mkdir -p $(case_dir)
 	@$(PYTHON) tests/cases/$*.py $(SCAN_PORT_NETLIST) $(case_dir)/bad.v > $(case_dir)/edit.log 2>&1 \
 	  || { tail -5 $(case_dir)/edit.log; exit 1; }

@@ -170,7 +170,7 @@ ci-selftest-layout:
 # own scripts. Only SIGNOFF PASS counts for a level.
 
 SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top \
-                 xcheck flat-timing layout-figures slvt-share correlation stage-gates selftest-routed
+                 xcheck flat-timing layout-figures slvt-share correlation stage-gates selftest-routed ir-map
 
 signoff: layout eqi_port-abstract
 	@passed=0; failed=0; \
@@ -189,7 +189,7 @@ signoff-floorplan-port: ci-floorplan-port
 signoff-floorplan-top: ci-floorplan-top
 
 # The project's own scripts, on the routed levels and sign-off's results
-$(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures slvt-share correlation stage-gates): signoff-%: %
+$(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures slvt-share correlation stage-gates ir-map): signoff-%: %
 
 # The self-test cases that need both levels signed off
 signoff-selftest-routed: check-selftest-routed

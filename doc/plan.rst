@@ -313,6 +313,13 @@ band. Descriptor and dequeue pins are on the south edge and output pins on the
 north edge, in the order of the die's pins below or above them. The ring enters
 on the west edge and leaves on the east edge.
 
+The macros' M4 pins lie off the M5 track grid in the mirrored columns, and
+their M4 supply rails end 24 nm from the pins. A routing blockage on M5 over
+each macro, from its M4 obstruction to 13 nm short of the pin column, keeps
+the router's vias off the inner half of every pin. Without it, the vias met
+the rails and stood in pairs 48 nm apart (V4.S.1-2-3), and two of three
+placement seeds left over 200 router markers on the pins of way 1.
+
 5.3 Layers and power
 --------------------
 

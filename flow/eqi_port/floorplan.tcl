@@ -141,6 +141,29 @@ place_macro -macro_name [[lindex $map 0] getName] -location [list $map_x [expr {
   -orientation R0 -exact
 foreach inst $macros { $inst setPlacementStatus FIRM }
 
+# ---------------------------------------------------------------- pin access
+# M5 is blocked over each macro from its M4 obstruction to 13 nm short of
+# the pins. A V4 there sits on the inner half of a pin and its M4 pad meets
+# the macro's supply rails, which left about 200 router markers and V4 pairs
+# 48 nm apart (V4.S.1-2-3) along the pins of way 1. The 13 nm keep M5
+# spacing from a via whose pad ends at the pin's inner edge.
+set m5      [[ord::get_db_tech] findLayer M5]
+set pin_gap [expr {round(0.013 * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pin [[$inst findITerm rdata_out\[0\]] getBBox]
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[[$obstruction getTechLayer] getName] eq "M4"} { set obstruction_x [$obstruction xMin] }
+  }
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $obstruction_x}] [$box yMin] \
+      [expr {[$pin xMin] - $pin_gap}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [expr {[$pin xMax] + $pin_gap}] [$box yMin] \
+      [expr {[$box xMin] + $obstruction_x}] [$box yMax]
+  }
+}
+
 # ============================================================================
 # Rows and taps
 # ============================================================================

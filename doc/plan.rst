@@ -480,7 +480,7 @@ both modes, selected by the mode name.
 Each of synthesis, placement, clock tree and global route must end with a
 setup slack at SS of at least its margin, and the flow stops at a stage that
 does not (``reports/gate_STAGE.txt``). A margin is at least the slack that
-the level loses from that stage to sign-off. The shifts measured in run r02
+the level loses from that stage to sign-off. The shifts measured in run r05
 are listed below, with the margins set from them. A negative shift means that
 sign-off read more slack than the stage. Synthesis is judged by the synthesis
 tool's estimate of the layout.
@@ -488,18 +488,23 @@ tool's estimate of the layout.
 ==========  =========  ===================  ===================  =========
 Stage       Level      Stage slack (ps)     Shift to sign-off    Margin
 ==========  =========  ===================  ===================  =========
-synthesis   partition  +2.3                 -42.7                0 ps
-placement   partition  +65.6                +20.6                25 ps
-clock tree  partition  +21.7                -23.3                10 ps
-global rt.  partition  +38.1                -6.9                 5 ps
-synthesis   top        +1.3                 -128.5               0 ps
-placement   top        +159.6               +29.8                40 ps
-clock tree  top        +130.0               +0.2                 10 ps
-global rt.  top        +128.0               -1.8                 5 ps
+synthesis   partition  +3.5                 -35.1                0 ps
+placement   partition  +73.7                +35.1                40 ps
+clock tree  partition  +25.8                -12.8                10 ps
+global rt.  partition  +35.9                -2.7                 5 ps
+synthesis   top        +5.1                 -177.5               0 ps
+placement   top        +263.6               +81.0                90 ps
+clock tree  top        +207.1               +24.5                30 ps
+global rt.  top        +171.1               -11.5                5 ps
 ==========  =========  ===================  ===================  =========
 
-The sign-off slacks of run r02 are +45.0 ps (partition) and +129.8 ps (top).
-The project's own stage-gate script checks every margin against the shifts of
+The sign-off slacks of run r05 are +38.6 ps (partition) and +182.6 ps (top).
+The placement and clock-tree margins grew from run r02 (25, 40 and 10 ps),
+because the top's hold repair now adds fewer cells and setup at placement
+reads higher against a sign-off slack that moved less. The clock-tree and
+global-route margins of the partition and the global-route margin of the top
+keep their values, where sign-off read more slack than the stage. The
+project's own stage-gate script checks every margin against the shifts of
 the latest sign-off.
 
 7. Sizes

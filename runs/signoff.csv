@@ -15,16 +15,16 @@ eqi_port,timed_endpoints,15896
 eqi_port,wire_length_um,140144
 eqi_top,bench_desc_rate_mdps,850.3
 eqi_top,bench_latency_cycles,7
-eqi_top,cell_area_um2,2792.04
+eqi_top,cell_area_um2,2477.52
 eqi_top,core_area_um2,110355
 eqi_top,die_area_um2,111883
 eqi_top,excepted_endpoints,532
 eqi_top,exceptions,10
-eqi_top,hold_slack_ns,0.002153
+eqi_top,hold_slack_ns,0.015437
 eqi_top,max_delays_ns,7.276
 eqi_top,period_ns,1.176
-eqi_top,power_mw,462.629
-eqi_top,setup_slack_ns,0.130255
-eqi_top,synth_cells,7646
+eqi_top,power_mw,462.191
+eqi_top,setup_slack_ns,0.182558
+eqi_top,synth_cells,7663
 eqi_top,timed_endpoints,16906
-eqi_top,wire_length_um,324109
+eqi_top,wire_length_um,322466

@@ -35,7 +35,7 @@ set settings(hold_cells)          {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
 # that stage to sign-off, derived in the Design Plan.
 set settings(margin,synth)        0
-set settings(margin,place)        25
+set settings(margin,place)        40
 set settings(margin,cts)          10
 set settings(margin,grt)          5
 

@@ -38,8 +38,8 @@ set settings(hold_cells)          $tech(hold_buffers)
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
 # that stage to sign-off, derived in the Design Plan.
 set settings(margin,synth)        0
-set settings(margin,place)        40
-set settings(margin,cts)          10
+set settings(margin,place)        90
+set settings(margin,cts)          30
 set settings(margin,grt)          5
 
 # ---------------------------------------------------------------- routed repair

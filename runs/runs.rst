@@ -22,10 +22,18 @@ r02    eqi_port  sign-off    +45.0      0         +14.8      0         0      2,
 r02    eqi_top   sign-off    +129.8     0         +1.3       0         0      2,726.1      r02_first_route
 r03    eqi_port  sign-off    +45.0      0         +14.8      0         0      2,781.7      r03_signoff
 r03    eqi_top   sign-off    +130.3     0         +2.2       0         0      2,792.0      r03_signoff
+r04b   eqi_port  routed      +28.4      0         +15.1      0         268    -            r04_closure
+r04c   eqi_port  routed      +28.7      0         +11.1      0         204    -            r04_closure
+r04d   eqi_port  routed      +33.1      0         +15.6      0         0      -            r04_closure
+r04d   eqi_top   routed      +86.1      0         +18.2      0         0      -            r04_closure
+r05    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,806.1      r05_signoff
+r05    eqi_top   sign-off    +182.6     0         +15.4      0         0      2,477.5      r05_signoff
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not
-run, and r01's hold is with ideal clocks. From r02 on the figures are those
+run, and r01's hold is with ideal clocks. The r04 rows are the flow's own
+final reports on its extraction, and their DRC column counts the router's
+markers left after detailed routing; no sign-off ran on them. From r02 on the figures are those
 of the whole sign-off run: slacks on extracted parasitics with propagated
 clocks, overflow at the end of global route, and the sign-off DRC markers in
 the rules that stock blocks do not break (the deck samples windows).

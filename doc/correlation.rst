@@ -116,14 +116,50 @@ Column                   Content
 3. Results
 ==========
 
-The figures of record come from the run and commit named below.
+The figures of record come from the release run below, the first run made
+with the table of section 4.
 
 ==========  ===============================
-Run         (set by the final run)
-Commit      (set by the final run)
+Run         r05
+Commit      751f40b
 ==========  ===============================
 
-3.1 Trial figures
+3.1 Run r05
+-----------
+
+Both levels pass every rule of section 1.1 in run r05. The distribution of
+the differences is listed below.
+
+======================  ==============  ==============
+Figure                  Partition       Top
+======================  ==============  ==============
+Within 25 ps            1,000 (100.0%)  993 (99.3%)
+Below -50 ps            0               0
+-50 to -25 ps           0               0
+-25 to -10 ps           100             120
+-10 to 0 ps             609             694
+0 to 10 ps              210             127
+10 to 25 ps             81              52
+25 to 50 ps             0               5
+Above 50 ps             0               2
+Mean, median (ps)       -2.6, -4.1      -4.1, -5.3
+Range (ps)              -20.6 to +19.5  -21.7 to +54.9
+Clock misses            0               0
+Data cell misses        0               7
+Data wire, path misses  0               0
+Drivers without         80 of 19,965    18 of 21,181
+parasitics              (0.40%)         (0.08%)
+======================  ==============  ==============
+
+The top's seven misses all read slower on the estimate than extracted (+25.2
+to +54.9 ps), so the estimate was pessimistic on each of them. They lie on
+long nets across the die: the reclaim pulses of ports 2 and 3 to ``u_stats``
+(+31.2 and +54.9 ps), the epoch tick to the port controls of ports 4 and 6
+(+40.4 and +51.9 ps) and three ring bits from port 3 to port 4 across the row
+channel (+25.2 to +26.5 ps). As on the trial layouts, most of each difference
+shows as cell delay on the buffers of these nets (14.5 to 43.2 ps).
+
+3.2 Trial figures
 -----------------
 
 The trial figures below come from the layouts of run r04b. They compare the
@@ -163,7 +199,7 @@ buffers. The two clock misses of the table made before are input paths to
 ``g_port[4].u_in_regs``, whose capture clock the estimate puts 63 ps late
 against 40 ps for the reference of their input budget.
 
-3.2 Other layouts
+3.3 Other layouts
 -----------------
 
 Layout r04c, made after r04b, gives the shares below on its own databases.
@@ -204,8 +240,8 @@ reset chain from ``u_core_rst_sync`` to the hold masks of ports 3 and 4 reads
 about 30 ps slow. On the second the same chain reads slow, and the output
 paths to ``desc_out_data`` gain about 22 ps from their clocks in extraction.
 Neither can be followed by one value per layer, so the share at the top
-depends on how the layout places these chains and clock branches. The partition laid out again with the table of section 4 reaches
-99.9%.
+depends on how the layout places these chains and clock branches. The
+partition laid out again with the table of section 4 reaches 99.9%.
 
 4. Wire table
 =============
@@ -215,14 +251,14 @@ depends on how the layout places these chains and clock branches. The partition 
 
 The global-route estimate prices each routed segment with the resistance and
 capacitance per micron of its layer, and each via with the resistance of its
-cut layer. It does so for clock and signal nets alike, and the router takes
-no separate clock values there. The placement estimate prices signal wires
-with one value per micron (``set_wire_rc -signal``). Clock wires have their
-own value (``set_wire_rc -clock``), but the router used here prices the clock
+cut layer. It does so for clock and signal nets alike, and the router takes no
+separate clock values there. The placement estimate prices signal wires with
+one value per micron (``set_wire_rc -signal``). Clock wires have their own
+value (``set_wire_rc -clock``), but the router used here prices the clock
 trunks at placement by the values of the layers they will be routed on, and
 the leaf nets by the signal value. The clock fit therefore reaches neither
-estimate of the current flow. It is kept for the clock value of the set-up and for the
-record, and the layer values are fitted to serve the clock nets too.
+estimate of the current flow. It is kept for the clock value of the set-up and
+for the record, and the layer values are fitted to serve the clock nets too.
 
 4.2 Fit
 -------
@@ -247,7 +283,7 @@ routed clock wire. The signal value of placement is scaled by the ratio of
 the extracted to the estimated sums over the data nets.
 
 Fits over all nets and over the data nets alone were turned down, with mean
-shares of 94.3% and 95.3% over the layouts of section 3.2. A fit that leaves
+shares of 94.3% and 95.3% over the layouts of section 3.3. A fit that leaves
 the clock nets out lets the data nets set the values of the clock layers. Over
 all signal nets this gave 92.1% at the top of r04b. Over the data nets, with
 the M7 resistance fitted over all signal nets (factor 1.47), the clock trunks
@@ -260,30 +296,29 @@ found in one database only, and on no data net of the worst paths. The
 self-test case ``rc_fit_no_wires`` strips the wires off the routed database,
 which the fit must refuse.
 
-4.3 Values
-----------
+4.3 Factors
+-----------
 
-The values in use are listed below. The factors are those of
-``flow/tech/rc_fit.json``, relative to the platform's values for M1 to M7.
-M1 and the layers above M7 keep the values of the set-up.
+The factors of ``flow/tech/rc_fit.json`` are listed below, relative to the
+platform's values for M2 to M7. M1 and the layers above M7 keep the values of
+the set-up. The values that result are given in the Layout Flow, section 3.1.
 
-=====  ==========  ========  ==========  ==========  ========  ==========  ========  ========
-Layer  Kit R       Factor    R in use    Kit C       Factor    C in use    Clock R   Clock C
-       (ohm/um)              (ohm/um)    (fF/um)               (fF/um)     factor    factor
-=====  ==========  ========  ==========  ==========  ========  ==========  ========  ========
-M2     46.23       0.446     20.64       0.1845      0.861     0.1588      0.412     0.957
-M3     36.33       0.638     23.19       0.1540      0.944     0.1454      0.616     0.839
-M4     20.31       0.788     16.01       0.1894      0.719     0.1363      0.764     0.692
-M5     19.30       0.925     17.85       0.1716      0.842     0.1445      0.741     0.812
-M6     11.86       1.241     14.72       0.1761      0.848     0.1493      1.139     0.787
-M7     12.53       1.020     12.78       0.1470      0.985     0.1448      0.938     0.951
-=====  ==========  ========  ==========  ==========  ========  ==========  ========  ========
+=====  ==========  ========  ==========  ========  ========  ========
+Layer  Kit R       R factor  Kit C       C factor  Clock R   Clock C
+       (ohm/um)              (fF/um)               factor    factor
+=====  ==========  ========  ==========  ========  ========  ========
+M2     46.23       0.446     0.1845      0.861     0.412     0.957
+M3     36.33       0.638     0.1540      0.944     0.616     0.839
+M4     20.31       0.788     0.1894      0.719     0.764     0.692
+M5     19.30       0.925     0.1716      0.842     0.741     0.812
+M6     11.86       1.241     0.1761      0.848     1.139     0.787
+M7     12.53       1.020     0.1470      0.985     0.938     0.951
+=====  ==========  ========  ==========  ========  ========  ========
 
-Via resistances are scaled by 1.145, to 19.7 ohm for V1 to V3, 13.5 ohm for V4
-and V5, 9.4 ohm for V6 and V7 and 7.2 ohm for V8. The signal value of
-placement is 34.67 ohm/um and 0.1538 fF/um (factors 1.073 and 0.887 on 32.32
-ohm/um and 0.1733 fF/um). The clock value is 16.83 ohm/um and 0.1411 fF/um,
-from routed clock wire shares of 16.7% (M2), 21.8% (M3), 26.9% (M4), 13.3%
+Via resistances are scaled by 1.145. The signal value of placement takes
+factors of 1.073 (resistance) and 0.887 (capacitance) on the platform's
+32.32 ohm/um and 0.1733 fF/um. The clock value weights the clock factors by
+the routed clock wire shares of 16.7% (M2), 21.8% (M3), 26.9% (M4), 13.3%
 (M5), 11.1% (M6) and 10.2% (M7).
 
 4.4 Fit errors
@@ -311,14 +346,17 @@ global-route estimate prices them.
 
 The points below were not checked or remain open.
 
-- The extracted side is the router's extraction with the kit's rules. It was
-  not compared with sign-off's SPEF of the same layout, because no sign-off
-  of r04b or r04c existed when the figures were taken.
+- The extracted side is the router's extraction with the kit's rules. Run
+  r05 has a sign-off SPEF of the same layouts, but neither the correlation
+  nor the fit was compared with it.
 - The table was fitted on r04b alone. The shares at the top vary by several
-  points from one layout to the next (section 3.2), and two of eight trial
-  layouts fail with every table.
+  points from one layout to the next (section 3.3), and two of eight trial
+  layouts fail with every table. Run r05 is the only layout made with the
+  table that has been through sign-off.
 - The clock fit is not used by the estimates of the current flow (section
   4.1). Whether the clock tree builder reads the clock value was not checked.
-- Detailed routing left 268 violations in the partition of r04b, mostly
-  end-of-line spacing to the supply straps on M4, and the extraction of its
-  ``8_drt.odb`` reports 45 nets whose metal touches that of another net.
+- Detailed routing left 268 violations in the partition of r04b, on which
+  the table was fitted, mostly end-of-line spacing to the supply straps on
+  M4, and the extraction of its ``8_drt.odb`` reports 45 nets whose metal
+  touches that of another net. Both levels of run r05 route without a
+  violation.

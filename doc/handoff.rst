@@ -19,18 +19,21 @@ levels into ``build/handoff/LEVEL/`` and checks them. ``files.sha256`` beside
 the two folders holds a checksum of every file.
 
 Every view is made from the routed database of its level, its netlist and
-its extraction. The figures in this document are from a trial on the layout
-rebuilt after run r03, and stand until the release run replaces them.
+its extraction. The figures in this document are those of the release run,
+in which ``make signoff`` and then ``make handoff`` ran from a clean checkout
+of the commit below.
 
-The run and commit of the release are entered in the fields below.
+The release fields are listed below.
 
-=============  ==================================================
-Field          Value
-=============  ==================================================
-Release run    *to be entered by the release run*
-Commit         *to be entered by the release run*
-Trial layout   commit 06ea02f with the layout changes after r03
-=============  ==================================================
+=================  ==========================================================
+Field              Value
+=================  ==========================================================
+Release run        r05
+Commit             751f40b
+Hand-off checks    PASS, views and timing (section 5)
+Sign-off           ``eqi_port`` SIGNOFF PASS, ``eqi_top`` SIGNOFF FAIL on the
+                   record of figures alone (section 6)
+=================  ==========================================================
 
 2. Views
 ========
@@ -114,25 +117,28 @@ it, which keeps the port's slack where several registers drive it. Input
 paths get no credit. Everything else (clocks, uncertainty, derates, case
 analysis, exceptions, drive and load) is copied as read.
 
-Because the arrivals differ between corners, each corner has a file of its
-own. The reference registers and their arrivals in the trial are listed below.
+Because the arrivals differ between corners, each corner has files of its
+own. The reference registers of a corner are the same in both modes. They
+are listed below with their arrivals in run r05.
 
-=========  ======  ====================================================  =============  =============
-Level      Corner  Reference register (clock pin)                        Early (ps)     Late (ps)
-=========  ======  ====================================================  =============  =============
-eqi_port   SS      ``u_migrate.g_owner[0].set[7]$_DFF_P_``               157.508        188.925
-eqi_port   TT      ``u_migrate.g_drain[5].drain_class[1]$_DFFE_PP_``     113.629        135.520
-eqi_port   FF      ``u_hh_table.epoch_seen[91]$_SDFFE_PP0P_``            89.831         107.060
-eqi_top    SS      ``u_ring_master.held_data[24]$_DFF_P_`` (core)        373.355        431.174
-eqi_top    SS      ``u_mgmt_rx.beat_data[23]$_DFF_P_`` (mgmt)            96.568         115.845
-eqi_top    TT      ``g_port[2].u_in_regs.port_deq_data[2]$_DFF_P_``      285.917        329.332
-eqi_top    TT      ``u_mgmt_rx.hdr_addr[9]$_DFF_P_``                     68.782         82.774
-eqi_top    FF      ``g_port[2].u_in_regs.port_deq_data[16]$_DFF_P_``     236.063        271.184
-eqi_top    FF      ``u_mgmt_tx.read_data[29]$_DFF_P_``                   53.794         64.813
-=========  ======  ====================================================  =============  =============
+=========  ======  ======================================================  ==========  ==========
+Level      Corner  Reference register (clock pin)                          Early (ps)  Late (ps)
+=========  ======  ======================================================  ==========  ==========
+eqi_port   SS      ``u_ring_node.idle_cycles[3]$_SDFF_PP0_``               159.755     191.822
+eqi_port   TT      ``u_migrate.g_drain[1].drain[13]$_SDFF_PP0_``           116.348     137.894
+eqi_port   FF      ``u_reclaim.older[189]$_SDFFE_PP1P_``                   92.659      108.680
+eqi_top    SS      ``g_port[3].u_out_regs.desc_out_data[16]$_DFF_P_``      360.525     420.229
+eqi_top    SS      ``u_mgmt_rx.hdr_addr[3]$_DFF_P_``                       99.563      118.631
+eqi_top    TT      ``g_port[4].u_out_regs.desc_out_data[101]$_DFF_P_``     274.936     317.998
+eqi_top    TT      ``u_req_fifo.g_word[0].word_q[4]$_DFF_P_``              72.426      85.968
+eqi_top    FF      ``g_port[3].u_out_regs.desc_out_data[21]$_DFF_P_``      225.612     260.661
+eqi_top    FF      ``u_mgmt_tx.read_data[14]$_DFF_P_``                     57.046      68.441
+=========  ======  ======================================================  ==========  ==========
 
-The largest reconvergence credit was 21.7 ps in the partition (TT) and
-33.5 ps at the top (SS). The head of each file repeats its own figures.
+At the top the first register of each corner is on ``core_clk`` and the
+second on ``mgmt_clk``. The largest reconvergence credit is 17.5 ps in the
+partition and 59.7 ps at the top, both at SS. The head of each file repeats
+its own figures.
 
 3.2 Other contents
 ------------------
@@ -151,29 +157,31 @@ each in a session of its own. The top is timed with the partitions as their
 timing views. The hand-off session fails if its file sources anything or
 defines the helper. The check compares the worst setup and hold slack, the
 total negative slack and each port's worst setup and hold slack, and fails
-on any difference over 1 ps or on any missing input. The results of the
-trial are listed below, with the worst slacks, which were equal on both
-sides.
+on any difference over 1 ps or on any missing input. The results of run r05
+are listed below, with the worst slacks, which were equal on both sides.
 
 ================  ======  ==========  =========  ===============
 Level, mode       Corner  Setup (ps)  Hold (ps)  Port diff. (ps)
 ================  ======  ==========  =========  ===============
-eqi_port, func    SS      +28.424     +36.179    0.000
-eqi_port, func    TT      +188.639    +24.302    0.000
-eqi_port, func    FF      +269.980    +13.792    0.000
-eqi_port, shift   SS      +5409.011   +36.179    0.000
-eqi_port, shift   TT      +5579.153   +24.302    0.001
-eqi_port, shift   FF      +5670.335   +13.792    0.001
-eqi_top, func     SS      +139.719    +41.075    0.000
-eqi_top, func     TT      +322.123    +26.769    0.000
-eqi_top, func     FF      +386.844    +17.755    0.000
-eqi_top, shift    SS      +829.674    +41.075    0.001
-eqi_top, shift    TT      +950.811    +26.769    0.001
-eqi_top, shift    FF      +962.243    +17.755    0.001
+eqi_port, func    SS      +30.732     +39.741    0.000
+eqi_port, func    TT      +190.528    +25.064    0.000
+eqi_port, func    FF      +269.354    +15.521    0.000
+eqi_port, shift   SS      +5405.186   +39.741    0.001
+eqi_port, shift   TT      +5582.229   +25.064    0.001
+eqi_port, shift   FF      +5670.441   +15.521    0.000
+eqi_top, func     SS      +185.296    +47.175    0.000
+eqi_top, func     TT      +368.118    +29.317    0.000
+eqi_top, func     FF      +423.801    +16.586    0.000
+eqi_top, shift    SS      +841.083    +47.175    0.001
+eqi_top, shift    TT      +953.519    +29.317    0.001
+eqi_top, shift    FF      +964.551    +16.586    0.001
 ================  ======  ==========  =========  ===============
 
 No port slack differed by more than 0.001 ps, over 744 port slacks of the
-partition and 4,502 of the top.
+partition and 4,502 of the top. These slacks are timed on the router's own
+extraction (``final.spef``), so they differ from those of sign-off, which
+extracts the layout itself (+38.6 ps setup at SS in the partition and
++182.6 ps at the top).
 
 4. Abstracts and timing views
 =============================
@@ -182,17 +190,21 @@ partition and 4,502 of the top.
 -------------
 
 The partition's abstract has its supply pins on M6 and is closed on M1 to M6
-over its whole outline. The top's abstract has its supply pins on M9, 75
-straps for each of VDD and VSS, and is closed over the whole die on every
-layer it uses except M7.
+over its whole outline. Each M6 strap is written as segments of about
+1.92 um, 918 shapes of VDD and 969 of VSS in run r05, so that the top's drop
+analysis draws the partition's current along the strap. The metal is that of
+whole straps. The top's abstract has its supply pins on M9, 75 straps for
+each of VDD and VSS, and is closed over the whole die on every layer it uses
+except M7.
 
 On M7 the top keeps two of every three tracks, and the chip routes on the
 third, at x = 0.144 + 0.192k um from the block's origin. The M7 obstruction
 covers only the top's own share. Each of the 2,463 chip tracks is left open
 by the track's width and the layer's spacing either side. The chip must place
 the block at an x that is a multiple of 0.192 um, so that its own M7 tracks
-fall on these. Every M7 shape of the routed top (wires, vias, straps and via
-arrays) was found inside the top's share, so no chip track is blocked.
+fall on these. In run r05 all 45,400 M7 shapes of the routed top (wires,
+vias, straps and via arrays) lay inside the top's share, so no chip track is
+blocked.
 
 4.2 Timing views
 ----------------
@@ -205,21 +217,21 @@ given with ``-to`` or ``-through``, which makes them tighter where such an
 exception applies (the func-mode false path to ``scan_out``).
 
 Each clock pin carries its insertion delay as a pair of clock-tree-path arcs,
-early and late. The delays at the smallest input slew in the trial are listed
+early and late. The delays at the smallest input slew in run r05 are listed
 below.
 
 =========  ======  ============  ==========  ==========
 Level      Corner  Clock         Early (ps)  Late (ps)
 =========  ======  ============  ==========  ==========
-eqi_port   SS      ``core_clk``  128.12      159.39
-eqi_port   TT      ``core_clk``  97.41       119.03
-eqi_port   FF      ``core_clk``  79.60       98.18
-eqi_top    SS      ``core_clk``  359.15      443.63
-eqi_top    SS      ``mgmt_clk``  73.33       87.03
-eqi_top    TT      ``core_clk``  275.61      353.60
-eqi_top    TT      ``mgmt_clk``  53.16       65.33
-eqi_top    FF      ``core_clk``  227.87      302.33
-eqi_top    FF      ``mgmt_clk``  41.62       53.79
+eqi_port   SS      ``core_clk``  130.94      161.17
+eqi_port   TT      ``core_clk``  97.89       123.53
+eqi_port   FF      ``core_clk``  79.40       102.38
+eqi_top    SS      ``core_clk``  351.86      411.54
+eqi_top    SS      ``mgmt_clk``  91.57       104.93
+eqi_top    TT      ``core_clk``  268.06      321.20
+eqi_top    TT      ``mgmt_clk``  66.30       76.90
+eqi_top    FF      ``core_clk``  219.74      269.34
+eqi_top    FF      ``mgmt_clk``  52.25       62.05
 =========  ======  ============  ==========  ==========
 
 5. Checks
@@ -234,6 +246,9 @@ abstract list different pins, or whose clock pins lack either clock-tree-path
 arc. At the top it also fails on any chip track that an M7 obstruction
 reaches. ``make handoff-views handoff-check HANDOFF_LAYOUT=DIR
 HANDOFF_DIR=DIR`` repeats both from a saved copy of the routed levels.
+
+In run r05 all 22 rules of the read-back passed, and all 12 timing sessions
+agreed within 1 ps, so ``make handoff`` ended with exit 0.
 
 Each check is seen to fail on a spoiled input in the self-test cases listed
 below.
@@ -255,18 +270,21 @@ is why the comparison covers every port.
 6. Limits
 =========
 
+- The top is not signed off. In run r05 its sign-off passed every check of
+  the design and failed only the comparison with the project's record of
+  figures, which holds those of run r03 (Integration Notes, section 8). The
+  GDS files handed off are the ones that sign-off judged, unchanged.
 - OpenROAD's timer reads an output delay with a reference pin from the
   register's late arrival for setup and its early arrival for hold, with no
   reconvergence credit, and it may choose another reference register. Timed
-  there with the project's constraints at SS in func, the output ports of the
-  trial showed up to 22.0 ps (partition) and 48.4 ps (top) more slack than
-  with the hand-off files. The worst setup and hold slacks still agreed
-  within 0.4 ps. The hand-off files follow the router's reading, in which the
-  receiving register is clocked early for setup.
-- The func SS files of both levels were read by OpenROAD's timer without an
-  error or a warning. No file has been read by the chip's own tools.
-- The GDS files are those the flow writes, unchanged. The trial layout has
-  not been through the whole sign-off, and the release run's sign-off judges
-  these same files.
+  there with the project's constraints at SS in func, the output ports of a
+  trial layout before run r05 showed up to 22.0 ps (partition) and 48.4 ps
+  (top) more slack than with the hand-off files, while the worst setup and
+  hold slacks agreed within 0.4 ps. The hand-off files follow the router's
+  reading, in which the receiving register is clocked early for setup. This
+  comparison was not repeated on run r05.
+- On the same trial layout the func SS files of both levels were read by
+  OpenROAD's timer without an error or a warning. The files of run r05 were
+  read only by the router, and no file has been read by the chip's own tools.
 - The top's timing views and constraints rest on the partition's timing views,
   and so on the register file's typical-only model.

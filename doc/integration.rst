@@ -18,8 +18,8 @@ hold masks toward the queue manager leave on the north edge. The management
 stream, both clocks and both resets use the west edge, and the scan ports the
 east edge.
 
-The signal pins are listed below by edge. Positions are those of run r04b,
-counted from the block's origin.
+The signal pins are listed below by edge. Positions are those of run r05
+(commit 751f40b), counted from the block's origin.
 
 =====  =====  =====  ===============================================  ==================
 Edge   Layer  Pins   Ports                                            Span (um)
@@ -33,24 +33,25 @@ West   M4     136    Management stream, ``core_clk``, ``mgmt_clk``,   y = 28.6 t
 East   M4     141    ``scan_en``, ``scan_in``, ``scan_out``           y = 12.8 to 223.3
 =====  =====  =====  ===============================================  ==================
 
-Every signal pin is 0.024 x 0.084 um. On the south and north edges the pins
-of port p stand beside the partition pins that they connect to, at least
-0.096 um apart. Each column's stretch of edge therefore carries two ports,
-port c of the south row and port 7 - c of the north row, and the wires of the
-far row cross the near row on M7. On the west edge the management inputs
-lie below the row channel, the clocks and resets in it (``core_rst_n`` at
-y = 115.0, ``core_clk`` at 117.0, ``mgmt_clk`` at 119.0 and ``mgmt_rst_n`` at
-121.0 um) and the management outputs above it. On the east edge the chains of the south row lie below the
-row channel, those of the north row above it, and the top's own chains and
-``scan_en`` (y = 113.5 um) in it.
+Every signal pin is 0.024 x 0.084 um. On the south and north edges the pins of
+port p stand beside the partition pins that they connect to, at least 0.096 um
+apart. Each column's stretch of edge therefore carries two ports, port c of
+the south row and port 7 - c of the north row, and the wires of the far row
+cross the near row on M7. On the west edge the management inputs lie below the
+row channel, the clocks and resets in it (``core_rst_n`` at y = 115.0,
+``core_clk`` at 117.0, ``mgmt_clk`` at 119.0 and ``mgmt_rst_n`` at 121.0 um)
+and the management outputs above it. On the east edge the chains of the south
+row lie below the row channel, those of the north row above it, and the top's
+own chains and ``scan_en`` (y = 113.5 um) in it.
 
 The block routes its signals on M2 to M7, and its power mesh takes M8 and M9.
 One third of the M7 tracks over the whole block is reserved for the chip's
 own buses. These are the vertical tracks at x = 0.144 + 0.192k um from the
 block's origin. The block's M7 track grid leaves them out, so it keeps two of
-every three tracks for itself. In the DEF of run r04b every M7 wire, strap
-and via of the block lies on its own two tracks. The flow does not check this
-on each layout.
+every three tracks for itself. ``make handoff`` checks every layout for a
+wire, strap or via of the block on a chip track. In run r05 none of the
+block's 45,400 M7 shapes reached one, and all 2,463 chip tracks are open in
+its abstract (Hand-off Views, section 4.1).
 
 2. Resets
 =========
@@ -94,9 +95,9 @@ wrong until the queue manager is flushed.
 
 Each port takes at most one descriptor and one dequeue event in every cycle
 and sends at most one descriptor, with no back-pressure in either direction
-(Interface Specification, section 2.1). The queue manager writes every descriptor to the queue named by its
-egress field, dedicated queues included, and sends one dequeue event for
-every descriptor that it takes from a queue.
+(Interface Specification, section 2.1). The queue manager writes every
+descriptor to the queue named by its egress field, dedicated queues included,
+and sends one dequeue event for every descriptor that it takes from a queue.
 
 ``hold_mask[d]`` of a port rises in the same cycle as the first descriptor
 for dedicated queue d leaves the block, and falls after the last older
@@ -123,33 +124,34 @@ Clock         Function   Shift       Setup uncertainty  Hold uncertainty
 
 The insertion delay from each clock pin to the block's registers is listed
 below. It is the mean arrival at the registers, as measured by the whole
-sign-off of run r03, and is not yet final. The partition's own clock pin is
-driven early by its insertion delay (171 ps at SS in the same run), so the
-top's registers and the partitions' registers see one arrival.
+sign-off of run r05. The partition's own clock pin is driven early by its
+insertion delay (173 ps at SS in the same run), so the top's registers and
+the partitions' registers see one arrival. In the flat timing of the pipe
+the two means lie 4.0 ps apart at SS.
 
 ============  ======  ======  ======
 Clock pin     SS      TT      FF
 ============  ======  ======  ======
-``core_clk``  436 ps  331 ps  272 ps
-``mgmt_clk``  96 ps   70 ps   56 ps
+``core_clk``  394 ps  300 ps  247 ps
+``mgmt_clk``  109 ps  79 ps   62 ps
 ============  ======  ======  ======
 
 The port budgets in the Design Plan, section 6, are the delays outside the
 block, counted from the mean clock arrival at the block's port registers, that
 is the clock pin plus the insertion delay above. The chip's registers that
-face the block must therefore be balanced to that arrival. Every minimum
-delay is zero, so an input may change from the mean arrival on and an output
-changes no earlier than it. The port registers lie within 31.4 ps of their
-mean at SS on ``core_clk`` and within 3.9 ps on ``mgmt_clk`` (run r03), each
-within 5% of its period. The management stream can be paused at any beat by
-either side.
+face the block must therefore be balanced to that arrival. Every minimum delay
+is zero, so an input may change from the mean arrival on and an output changes
+no earlier than it. The port registers lie within 23.4 ps of their mean at SS
+and 31.3 ps at FF on ``core_clk``, and within 3.7 ps on ``mgmt_clk`` (run
+r05), each within 5% of its period. The management stream can be paused at any
+beat by either side.
 
 5. Power
 ========
 
 The block's supply pins are vertical M9 straps of VDD and VSS, 2 um wide over
 the whole height of the block. They alternate 3.12 um apart, so each net
-repeats every 6.24 um, with 75 straps of each net in run r04b. The block's
+repeats every 6.24 um, with 75 straps of each net in run r05. The block's
 grid as built is listed below. The partitions' M6 straps are their supply
 pins, and the top's M7 straps join them to M8 by via stacks.
 
@@ -173,25 +175,29 @@ in a checkerboard. The bump centres are at (25 + 50i, 25 + 50j) um from the
 block's origin, 9 x 5 bumps over the block, with VDD where i + j is even
 (23 VDD, 22 VSS). Each pad lands on the two or three M9 straps of its own net
 below it, and the analysis feeds each of them every 2 um along the pad (552
-points on VDD and 408 on VSS in run r04b). The chip's bump map must match
+points on VDD and 408 on VSS in run r05). The chip's bump map must match
 this, or the drop must be analysed again on the chip's own map.
 
-The block's power and static drop are listed below. The power is that of the
-whole sign-off of run r03 at TT (0.70 V) on the sustained workload, with
-each partition drawing its own signed-off power at its M6 pins. The top's
-latest drop comes from the drop check alone on the present grid in run
-r04a. None of these figures is final.
+The block's power and static drop are listed below. Every figure is that of
+the whole sign-off of run r05. The power is taken at TT (0.70 V) on the
+sustained workload, with each partition drawing the power of its own
+sign-off at its M6 pins.
 
-==========================  ================  ====================================
-Figure                      Value             Run
-==========================  ================  ====================================
-Power, whole block          462.6 mW          r03
-Current, whole block        661 mA            r03 (462.6 mW at 0.70 V)
-Power, one partition        56.9 mW           r03
-Static drop, top, VDD       0.44% (3.1 mV)    r04a, against the top's 2.0%
-Static drop, top, VSS       0.35% (2.5 mV)    r04a, against the top's 2.0%
-Static drop, partition      0.32% (2.2 mV)    r03, against the partition's 0.5%
-==========================  ================  ====================================
+==========================  ================  ==================================
+Figure                      Value             Limit
+==========================  ================  ==================================
+Power, whole block          462.2 mW          -
+Current, whole block        660 mA            -
+Power, one partition        56.9 mW           -
+Static drop, top, VDD       0.65% (4.53 mV)   2.0%, the top's share
+Static drop, top, VSS       0.81% (5.65 mV)   2.0%, the top's share
+Static drop, partition      0.34% (2.35 mV)   0.5%, the partition's share
+==========================  ================  ==================================
+
+The worst places of the top are clock buffers of its own, at (353.6,
+108.3) um on VDD and (463.7, 213.3) um on VSS. The drop maps of the same
+run put 2.4 mV (VDD) and 3.3 mV (VSS) of it in M9 between the bumps and
+those places, and almost all of the rest in the rails of the top's cells.
 
 6. Scan
 =======
@@ -205,7 +211,7 @@ clocks run at 10 ns with ``scan_en`` held high, and the constraints allow
 
 The chains are listed below. Each flip-flop's scan output is QN, so a chain
 inverts once for each flip-flop and for each inverter on it. The polarity
-is that of the scan shift simulation of run r03 and can change with each
+is that of the scan shift simulation of run r05 and can change with each
 layout, so test patterns must take it from the hand-off netlist.
 
 ======================  ============  =====  =========  ================
@@ -219,8 +225,8 @@ Chains                  Clock         Flops  Polarity   Partition chains
 ======================  ============  =====  =========  ================
 
 A load or unload of the longest chains takes 545 shift cycles, and the 70
-chains hold 29,326 flip-flops. ``scan_en`` must be held low in function. The scan
-inputs are then ignored and ``scan_out`` carries no function, so the chip
+chains hold 29,326 flip-flops. ``scan_en`` must be held low in function. The
+scan inputs are then ignored and ``scan_out`` carries no function, so the chip
 must not capture ``scan_out`` outside a shift. The block's function
 constraints leave the setup of paths from ``scan_in`` and to ``scan_out``
 untimed for this reason.
@@ -248,25 +254,26 @@ timing flow must provide or replace.
 
 The limits below are known at this revision.
 
-* The top is not signed off. Its last whole sign-off (run r03) failed only on
-  the static drop (3.63%, above the present share of 2.0%), which the present
-  grid brings within its share in run r04a, but the top has not been signed
-  off whole since.
+* The top is not signed off. Its whole sign-off in run r05 passed every
+  check of the design and failed only the comparison with the project's
+  record of figures, which still holds those of run r03. The top's cell area
+  (2,477.5 against 2,792 um2) and setup slack (182.6 against 130.3 ps) moved
+  beyond the record's 2%. The partition gave SIGNOFF PASS.
 * The register file has a typical timing view only. Its delays are derated
   by 10%, and every figure through it is an estimate.
-* The worst hold slack of the whole pipe is +0.8 ps at FF (run r03), on the
-  path from ``deq_in_valid[2]`` to its input clock gate. An input that changes
-  before the mean clock arrival, or clock variation beyond the assumed hold
-  uncertainty, takes it below zero.
-* The top's clock tree spans some 180 ps before repair, and its skew is
-  balanced with hold buffers.
+* The worst hold slack at the top's input ports is +15.4 ps at FF (run r05),
+  from ``desc_in_data[240]`` to its input register in port 2. It rests on
+  every input changing no earlier than the mean clock arrival (section 4).
+  The flat timing of the pipe gives +14.9 ps at FF on scan paths inside the
+  partitions and +26.1 ps across a partition edge.
+* The top's clock tree reaches its clock gates up to 202 ps before its last
+  register, and its hold is met with 5,002 HB delay cells (run r05).
 * The sign-off DRC samples windows of the die (36 of 121 in the partition and
-  231 of 1,152 in the top in run r03). Markers of V4.S.1, V4.S.2 and V4.S.3
-  beside the partition's register files were seen in earlier layouts.
+  231 of 1,152 in the top in run r05). The sampled windows of r05 hold no
+  V4.S.1, V4.S.2 or V4.S.3 marker, which earlier layouts showed beside the
+  partition's register files. The other windows are unchecked.
 * The kit has no antenna rules and no LVS deck, so antennas are unchecked and
   the layout is checked by tracing its metal to the cells' pins only.
-* The latest partition layout (run r04b) leaves 267 router violations on M4
-  at the pins of its way-1 register files, and is not yet clean.
 * The epoch boundary is not exact for descriptors within 8 cycles of a tick
   (Interface Specification, section 4.2), and a register write may apply to
   descriptors within 32 cycles of its response (section 4.7).

@@ -120,14 +120,14 @@ The figures of record come from the release run below, the first run made
 with the table of section 4.
 
 ==========  ===============================
-Run         r05
-Commit      751f40b
+Run         r06
+Commit      4906605
 ==========  ===============================
 
-3.1 Run r05
+3.1 Run r06
 -----------
 
-Both levels pass every rule of section 1.1 in run r05. The distribution of
+Both levels pass every rule of section 1.1 in run r06. The distribution of
 the differences is listed below.
 
 ======================  ==============  ==============
@@ -347,16 +347,17 @@ global-route estimate prices them.
 The points below were not checked or remain open.
 
 - The extracted side is the router's extraction with the kit's rules. Run
-  r05 has a sign-off SPEF of the same layouts, but neither the correlation
+  r06 has a sign-off SPEF of the same layouts, but neither the correlation
   nor the fit was compared with it.
 - The table was fitted on r04b alone. The shares at the top vary by several
   points from one layout to the next (section 3.3), and two of eight trial
-  layouts fail with every table. Run r05 is the only layout made with the
-  table that has been through sign-off.
+  layouts fail with every table. Runs r05 and r06, whose layouts are the
+  same, are the only ones made with the table that have been through
+  sign-off.
 - The clock fit is not used by the estimates of the current flow (section
   4.1). Whether the clock tree builder reads the clock value was not checked.
 - Detailed routing left 268 violations in the partition of r04b, on which
   the table was fitted, mostly end-of-line spacing to the supply straps on
   M4, and the extraction of its ``8_drt.odb`` reports 45 nets whose metal
-  touches that of another net. Both levels of run r05 route without a
+  touches that of another net. Both levels of run r06 route without a
   violation.

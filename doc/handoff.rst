@@ -28,11 +28,10 @@ The release fields are listed below.
 =================  ==========================================================
 Field              Value
 =================  ==========================================================
-Release run        r05
-Commit             751f40b
+Release run        r06
+Commit             4906605
 Hand-off checks    PASS, views and timing (section 5)
-Sign-off           ``eqi_port`` SIGNOFF PASS, ``eqi_top`` SIGNOFF FAIL on the
-                   record of figures alone (section 6)
+Sign-off           ``eqi_port`` SIGNOFF PASS, ``eqi_top`` SIGNOFF PASS
 =================  ==========================================================
 
 2. Views
@@ -119,7 +118,7 @@ analysis, exceptions, drive and load) is copied as read.
 
 Because the arrivals differ between corners, each corner has files of its
 own. The reference registers of a corner are the same in both modes. They
-are listed below with their arrivals in run r05.
+are listed below with their arrivals in run r06.
 
 =========  ======  ======================================================  ==========  ==========
 Level      Corner  Reference register (clock pin)                          Early (ps)  Late (ps)
@@ -157,7 +156,7 @@ each in a session of its own. The top is timed with the partitions as their
 timing views. The hand-off session fails if its file sources anything or
 defines the helper. The check compares the worst setup and hold slack, the
 total negative slack and each port's worst setup and hold slack, and fails
-on any difference over 1 ps or on any missing input. The results of run r05
+on any difference over 1 ps or on any missing input. The results of run r06
 are listed below, with the worst slacks, which were equal on both sides.
 
 ================  ======  ==========  =========  ===============
@@ -191,7 +190,7 @@ extracts the layout itself (+38.6 ps setup at SS in the partition and
 
 The partition's abstract has its supply pins on M6 and is closed on M1 to M6
 over its whole outline. Each M6 strap is written as segments of about
-1.92 um, 918 shapes of VDD and 969 of VSS in run r05, so that the top's drop
+1.92 um, 918 shapes of VDD and 969 of VSS in run r06, so that the top's drop
 analysis draws the partition's current along the strap. The metal is that of
 whole straps. The top's abstract has its supply pins on M9, 75 straps for
 each of VDD and VSS, and is closed over the whole die on every layer it uses
@@ -202,7 +201,7 @@ third, at x = 0.144 + 0.192k um from the block's origin. The M7 obstruction
 covers only the top's own share. Each of the 2,463 chip tracks is left open
 by the track's width and the layer's spacing either side. The chip must place
 the block at an x that is a multiple of 0.192 um, so that its own M7 tracks
-fall on these. In run r05 all 45,400 M7 shapes of the routed top (wires,
+fall on these. In run r06 all 45,400 M7 shapes of the routed top (wires,
 vias, straps and via arrays) lay inside the top's share, so no chip track is
 blocked.
 
@@ -217,7 +216,7 @@ given with ``-to`` or ``-through``, which makes them tighter where such an
 exception applies (the func-mode false path to ``scan_out``).
 
 Each clock pin carries its insertion delay as a pair of clock-tree-path arcs,
-early and late. The delays at the smallest input slew in run r05 are listed
+early and late. The delays at the smallest input slew in run r06 are listed
 below.
 
 =========  ======  ============  ==========  ==========
@@ -247,7 +246,7 @@ arc. At the top it also fails on any chip track that an M7 obstruction
 reaches. ``make handoff-views handoff-check HANDOFF_LAYOUT=DIR
 HANDOFF_DIR=DIR`` repeats both from a saved copy of the routed levels.
 
-In run r05 all 22 rules of the read-back passed, and all 12 timing sessions
+In run r06 all 22 rules of the read-back passed, and all 12 timing sessions
 agreed within 1 ps, so ``make handoff`` ended with exit 0.
 
 Each check is seen to fail on a spoiled input in the self-test cases listed
@@ -270,10 +269,7 @@ is why the comparison covers every port.
 6. Limits
 =========
 
-- The top is not signed off. In run r05 its sign-off passed every check of
-  the design and failed only the comparison with the project's record of
-  figures, which holds those of run r03 (Integration Notes, section 8). The
-  GDS files handed off are the ones that sign-off judged, unchanged.
+- The GDS files handed off are the ones that sign-off judged, unchanged.
 - OpenROAD's timer reads an output delay with a reference pin from the
   register's late arrival for setup and its early arrival for hold, with no
   reconvergence credit, and it may choose another reference register. Timed
@@ -282,9 +278,9 @@ is why the comparison covers every port.
   (top) more slack than with the hand-off files, while the worst setup and
   hold slacks agreed within 0.4 ps. The hand-off files follow the router's
   reading, in which the receiving register is clocked early for setup. This
-  comparison was not repeated on run r05.
+  comparison was not repeated on run r06.
 - On the same trial layout the func SS files of both levels were read by
-  OpenROAD's timer without an error or a warning. The files of run r05 were
+  OpenROAD's timer without an error or a warning. The files of run r06 were
   read only by the router, and no file has been read by the chip's own tools.
 - The top's timing views and constraints rest on the partition's timing views,
   and so on the register file's typical-only model.

@@ -18,8 +18,8 @@ hold masks toward the queue manager leave on the north edge. The management
 stream, both clocks and both resets use the west edge, and the scan ports the
 east edge.
 
-The signal pins are listed below by edge. Positions are those of run r05
-(commit 751f40b), counted from the block's origin.
+The signal pins are listed below by edge. Positions are those of run r06
+(commit 4906605), counted from the block's origin.
 
 =====  =====  =====  ===============================================  ==================
 Edge   Layer  Pins   Ports                                            Span (um)
@@ -49,7 +49,7 @@ One third of the M7 tracks over the whole block is reserved for the chip's
 own buses. These are the vertical tracks at x = 0.144 + 0.192k um from the
 block's origin. The block's M7 track grid leaves them out, so it keeps two of
 every three tracks for itself. ``make handoff`` checks every layout for a
-wire, strap or via of the block on a chip track. In run r05 none of the
+wire, strap or via of the block on a chip track. In run r06 none of the
 block's 45,400 M7 shapes reached one, and all 2,463 chip tracks are open in
 its abstract (Hand-off Views, section 4.1).
 
@@ -124,7 +124,7 @@ Clock         Function   Shift       Setup uncertainty  Hold uncertainty
 
 The insertion delay from each clock pin to the block's registers is listed
 below. It is the mean arrival at the registers, as measured by the whole
-sign-off of run r05. The partition's own clock pin is driven early by its
+sign-off of run r06. The partition's own clock pin is driven early by its
 insertion delay (173 ps at SS in the same run), so the top's registers and
 the partitions' registers see one arrival. In the flat timing of the pipe
 the two means lie 4.0 ps apart at SS.
@@ -143,7 +143,7 @@ face the block must therefore be balanced to that arrival. Every minimum delay
 is zero, so an input may change from the mean arrival on and an output changes
 no earlier than it. The port registers lie within 23.4 ps of their mean at SS
 and 31.3 ps at FF on ``core_clk``, and within 3.7 ps on ``mgmt_clk`` (run
-r05), each within 5% of its period. The management stream can be paused at any
+r06), each within 5% of its period. The management stream can be paused at any
 beat by either side.
 
 5. Power
@@ -151,7 +151,7 @@ beat by either side.
 
 The block's supply pins are vertical M9 straps of VDD and VSS, 2 um wide over
 the whole height of the block. They alternate 3.12 um apart, so each net
-repeats every 6.24 um, with 75 straps of each net in run r05. The block's
+repeats every 6.24 um, with 75 straps of each net in run r06. The block's
 grid as built is listed below. The partitions' M6 straps are their supply
 pins, and the top's M7 straps join them to M8 by via stacks.
 
@@ -175,11 +175,11 @@ in a checkerboard. The bump centres are at (25 + 50i, 25 + 50j) um from the
 block's origin, 9 x 5 bumps over the block, with VDD where i + j is even
 (23 VDD, 22 VSS). Each pad lands on the two or three M9 straps of its own net
 below it, and the analysis feeds each of them every 2 um along the pad (552
-points on VDD and 408 on VSS in run r05). The chip's bump map must match
+points on VDD and 408 on VSS in run r06). The chip's bump map must match
 this, or the drop must be analysed again on the chip's own map.
 
 The block's power and static drop are listed below. Every figure is that of
-the whole sign-off of run r05. The power is taken at TT (0.70 V) on the
+the whole sign-off of run r06. The power is taken at TT (0.70 V) on the
 sustained workload, with each partition drawing the power of its own
 sign-off at its M6 pins.
 
@@ -211,7 +211,7 @@ clocks run at 10 ns with ``scan_en`` held high, and the constraints allow
 
 The chains are listed below. Each flip-flop's scan output is QN, so a chain
 inverts once for each flip-flop and for each inverter on it. The polarity
-is that of the scan shift simulation of run r05 and can change with each
+is that of the scan shift simulation of run r06 and can change with each
 layout, so test patterns must take it from the hand-off netlist.
 
 ======================  ============  =====  =========  ================
@@ -254,22 +254,17 @@ timing flow must provide or replace.
 
 The limits below are known at this revision.
 
-* The top is not signed off. Its whole sign-off in run r05 passed every
-  check of the design and failed only the comparison with the project's
-  record of figures, which still holds those of run r03. The top's cell area
-  (2,477.5 against 2,792 um2) and setup slack (182.6 against 130.3 ps) moved
-  beyond the record's 2%. The partition gave SIGNOFF PASS.
 * The register file has a typical timing view only. Its delays are derated
   by 10%, and every figure through it is an estimate.
-* The worst hold slack at the top's input ports is +15.4 ps at FF (run r05),
+* The worst hold slack at the top's input ports is +15.4 ps at FF (run r06),
   from ``desc_in_data[240]`` to its input register in port 2. It rests on
   every input changing no earlier than the mean clock arrival (section 4).
   The flat timing of the pipe gives +14.9 ps at FF on scan paths inside the
   partitions and +26.1 ps across a partition edge.
 * The top's clock tree reaches its clock gates up to 202 ps before its last
-  register, and its hold is met with 5,002 HB delay cells (run r05).
+  register, and its hold is met with 5,002 HB delay cells (run r06).
 * The sign-off DRC samples windows of the die (36 of 121 in the partition and
-  231 of 1,152 in the top in run r05). The sampled windows of r05 hold no
+  231 of 1,152 in the top in run r06). The sampled windows of r06 hold no
   V4.S.1, V4.S.2 or V4.S.3 marker, which earlier layouts showed beside the
   partition's register files. The other windows are unchecked.
 * The kit has no antenna rules and no LVS deck, so antennas are unchecked and

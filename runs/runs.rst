@@ -28,6 +28,8 @@ r04d   eqi_port  routed      +33.1      0         +15.6      0         0      - 
 r04d   eqi_top   routed      +86.1      0         +18.2      0         0      -            r04_closure
 r05    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,806.1      r05_signoff
 r05    eqi_top   sign-off    +182.6     0         +15.4      0         0      2,477.5      r05_signoff
+r06    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,806.1      r06_signoff
+r06    eqi_top   sign-off    +182.6     0         +15.4      0         0      2,477.5      r06_signoff
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not

@@ -76,7 +76,8 @@ The sign-off read 0.65% on VDD and 0.81% on VSS at the top, against 2.0%,
 with each partition drawing the 56.9 mW of its own run. The worst places are
 clock buffers of the top's own (``clkbuf_3_0_0_core_clk`` at 353.6, 108.3 um
 on VDD, ``clkbuf_9_0__f_core_clk`` at 463.7, 213.3 um on VSS). The maps
-(``r05/ir_VDD.png``, ``r05/ir_VSS.png``, 0 to 25 mV from blue to red) split
+(``r06/ir_VDD.png``, ``r06/ir_VSS.png``, the same layout, 0 to 25 mV from
+blue to red) split
 the VDD drop at its worst place as below::
 
   M9 from the bumps                2.38   52.6%

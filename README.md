@@ -30,6 +30,7 @@ typical-only timing view and are estimates.
 | Partition cells | about 17,500 synthesized, 19,200 routed (ceiling 46,000) | 17,025 synthesized, 19,411 routed | r06 |
 | Top's own cells | about 7,600 synthesized (ceiling 28,000) | 7,663 synthesized, 20,926 routed | r06 |
 | Pipe cells | about 180,000 routed | 176,214 routed | r06 |
+| Top's hold cells | below 500 (project aim) | 4,634, missed | r06 |
 | SLVT share | at most 25% | 0.8% (partition), 2.9% (top) | r06, own script |
 | Partition outline | 53% starting utilization | 100.44 x 102.6 um, 54.7% routed | r06 |
 | Die | 2:1, two rows of four | 473.04 x 236.52 um | r06 |
@@ -82,8 +83,11 @@ Open and weak, none failing a check of the sign-off or of the project:
   answers a write cut by a core reset with status 0, but it cannot fail for
   a request that waits on the core, because a correct responder answers
   inside the check's four-cycle margin.
-- CI passed 13 of 13 steps from a fresh clone with an empty HOME in 1,415 s
-  on 8 busy cores; its time on 15 quiet cores is given below.
+
+CI passed 13 of 13 steps from a fresh clone of commit 862a2d4 with an empty
+HOME in 764 s (12.7 minutes) on the machine's 15 cores with nothing else
+running, against the aim of 20 minutes (34 minutes before its steps ran
+side by side).
 
 ## Using the repository
 

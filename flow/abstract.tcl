@@ -9,8 +9,6 @@ file mkdir $views
 
 extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
 
-# One corner a session: with several loaded, every view would take the slow
-# corner's clock-to-output.
 # ---------------------------------------------------------------- supply pins
 # The top's drop analysis draws a block's current at the middle of each of
 # its supply pin shapes. Whole straps would put the partition's load on one
@@ -41,5 +39,8 @@ foreach net {VDD VSS} {
   }
 }
 
+# ---------------------------------------------------------------- views
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output.
 write_abstract_lef -bloat_occupied_layers $views/$level.lef
 write_timing_model -library_name ${level}_$corners -cell_name $level $views/${level}_$corners.lib

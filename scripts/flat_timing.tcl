@@ -217,38 +217,36 @@ foreach {check side} {setup max hold min} {
 # from the first, and the partitions' pins are meant to be driven early enough
 # that both are one arrival. Judged at SS in function, reported everywhere.
 if {$flat(clocks) eq "propagated"} {
-  set arrival [dict create top {} port {}]
-  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} continue
-    set side [expr {[string match u_port*/* [get_full_name $cell]] ? "port" : "top"}]
-    dict lappend arrival $side [expr {($early + $late) / 2.0}]
-  }
-  set means {}
+  source [file join [file dirname [info script]] register_arrival.tcl]
+  set arrival [register_arrivals core_clk]
+  set sides [dict create \
+    top  [dict filter $arrival script {name time} { expr {![string match u_port*/* $name]} }] \
+    port [dict filter $arrival script {name time} { string match u_port*/* $name }]]
+  set found 1
   foreach side {top port} {
-    set times [dict get $arrival $side]
-    set mean [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / double([llength $times]) : "none"}]
-    lappend means $mean
-    figure arrival_$side $mean
-    figure arrival_${side}_count [llength $times]
-    if {[llength $times]} {
-      figure arrival_${side}_least [tcl::mathfunc::min {*}$times]
-      figure arrival_${side}_most  [tcl::mathfunc::max {*}$times]
+    set times [dict get $sides $side]
+    figure arrival_${side}_count [dict size $times]
+    if {![dict size $times]} {
+      figure arrival_$side none
+      set found 0
+      continue
     }
+    lassign [spread $times] least mean most
+    set summary($side) [list $mean [dict size $times] $least $most]
+    figure arrival_$side $mean
+    figure arrival_${side}_least $least
+    figure arrival_${side}_most  $most
   }
-  lassign $means top_mean port_mean
   if {$flat(session) eq "func_SS"} {
-    if {$top_mean eq "none" || $port_mean eq "none"} {
+    if {!$found} {
       figure verdict_arrival_$flat(session) [list 0 "no core_clk register with an arrival on one side"]
     } else {
+      lassign $summary(top)  top_mean  top_count  top_least  top_most
+      lassign $summary(port) port_mean port_count port_least port_most
       set difference [expr {$port_mean - $top_mean}]
       figure verdict_arrival_$flat(session) [list [expr {abs($difference) <= $flat(arrival_ps)}] \
         [format "mean core_clk arrival %.1f ps at the top's %d registers (%.1f to %.1f), %.1f ps at the partitions' %d (%.1f to %.1f), %+.1f ps apart, at most %.1f" \
-          $top_mean [llength [dict get $arrival top]] [dict get $::flat(figures) arrival_top_least] [dict get $::flat(figures) arrival_top_most] \
-          $port_mean [llength [dict get $arrival port]] [dict get $::flat(figures) arrival_port_least] [dict get $::flat(figures) arrival_port_most] \
+          $top_mean $top_count $top_least $top_most $port_mean $port_count $port_least $port_most \
           $difference $flat(arrival_ps)]]
     }
   }

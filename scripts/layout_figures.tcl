@@ -80,26 +80,11 @@ set with_taps   [expr {100.0 * ($area(cells) + $area(macros) + $area(taps)) / $c
 # ============================================================================
 # Clock arrival at the registers
 # ============================================================================
-# Arrival is midway between early and late, so the 5% derates cancel. Macros
-# and clock gates are no sinks of the tree.
 
-set clock  [get_clocks core_clk]
-set period [get_property $clock period]
-set arrival {}
-foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-  set early [get_property $pin arrival_min_rise]
-  set late  [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} continue
-  dict set arrival [get_full_name $cell] [expr {($early + $late) / 2.0}]
-}
-
-proc spread {times} {
-  set values [dict values $times]
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
-}
+source [file join [file dirname [info script]] register_arrival.tcl]
+set clock   [get_clocks core_clk]
+set period  [get_property $clock period]
+set arrival [register_arrivals core_clk]
 
 # A built tree leaves a few dozen registers on a leaf net (24 a cluster here,
 # 32 behind a clock gate); far more on one net means there is no tree.

@@ -370,13 +370,7 @@ expect.flat_late_partition_clock := arrival_func_SS
 .PHONY: check-selftest-routed $(addprefix selftest-,$(ROUTED_CASES))
 
 check-selftest-routed:
-	@passed=0; failed=0; \
-	for case in $(ROUTED_CASES); do \
-	  if $(MAKE) --no-print-directory -j1 selftest-$$case; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "selftest on the routed levels: $$passed caught, $$failed missed"; \
-	[ $$failed -eq 0 ]
+	@$(MAKE) --no-print-directory check-selftest SELFTEST_CASES="$(ROUTED_CASES)"
 
 selftest-flat_late_partition_clock: selftest-%:
 	@rm -rf $(case_dir) && mkdir -p $(case_dir)/port/layout $(case_dir)/port/parasitics

@@ -21,6 +21,7 @@ include scripts/scan_shift.mk
 include scripts/own_checks.mk
 include tools/xcheck.mk
 include flow/tech/fit.mk
+include eco/eco.mk
 
 # The testbench's make include is not yet in every checkout.
 -include tb/bench.mk

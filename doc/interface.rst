@@ -207,6 +207,19 @@ descriptor that cannot be given a queue, because the pool is empty or
 because a queue was allocated in the cycle before, is sent to its class
 queue, and the flow migrates at its next descriptor that finds a queue.
 
+A port whose ``THRESHOLD`` is zero migrates no flow (release 1.1). Its
+descriptors are sent to their class queue, or to the dedicated queue that
+their entry already owns. Byte counting, eviction, drain counters, hold bits,
+idle detection and reclaim work as with any other threshold, so an entry
+that owns a dedicated queue keeps it until the queue is reclaimed or the
+entry is evicted. The port's ``MIGRATIONS`` counter stays still and
+``migrate_pulse`` stays low. A write of ``THRESHOLD`` from zero to a non-zero
+value, or back, takes effect like any other register write (section 4.7):
+descriptors within 32 cycles of the response may see either value. After
+that window a flow whose count reaches the new threshold migrates at its
+next descriptor that finds a queue. In release 1.0 a threshold of zero
+migrated every flow at its first descriptor that found a queue.
+
 4.4 Drain and hold
 ------------------
 
@@ -304,6 +317,9 @@ Two migrations in consecutive cycles           The second descriptor goes to its
                                                and migrates at the flow's next descriptor
 Register write and descriptors in flight       Either value may be used by descriptors within
                                                32 cycles of the response
+A ``THRESHOLD`` write of zero and a migration   The migration may take place if its descriptor
+that takes the last free queue                 is within 32 cycles of the response; the queue
+                                               is then owned and used as any other (4.3)
 =============================================  ==============================================
 
 5. Configuration
@@ -371,7 +387,8 @@ register's field read as zero and are ignored when written.
 =========  ============  ====  ========  ==============================================
 Address    Name          Type  Reset     Description
 =========  ============  ====  ========  ==============================================
-0x000      THRESHOLD     RW    0x10000   [27:0] migration threshold in bytes
+0x000      THRESHOLD     RW    0x10000   [27:0] migration threshold in bytes;
+                                         0 turns migration off (4.3)
 0x001      IDLE_CYCLES   RW    64        [15:0] idle time of a dedicated queue; a
                                          value below 4 is stored as 4
 0x008      DEQ_DROPPED   RC    0         [31:0] dropped dequeue events
@@ -380,6 +397,9 @@ Address    Name          Type  Reset     Description
 0x00B      HOLD          RO    0         [DQ-1:0] hold bits
 0x020+q    DEPTH         RO    0         [15:0] depth of queue q, for q below 8 + DQ
 =========  ============  ====  ========  ==============================================
+
+A core reset returns ``THRESHOLD`` to 0x10000, so migration is on again
+after the reset, whatever value was written before it.
 
 The top registers (target 8) are listed below.
 
@@ -459,3 +479,18 @@ working and keep their values. After the reset ``mgmt_in_ready`` stays low
 until the core side holds no request from before the reset. The first request
 beat accepted after a reset may be presented in the first cycle in which
 ``mgmt_in_ready`` is high.
+
+7. Revisions
+============
+
+The releases of the design are listed below. A release keeps every rule of
+the one before it except those named.
+
+=======  ==================================================================
+Release  Change
+=======  ==================================================================
+1.0      First release.
+1.1      A ``THRESHOLD`` of zero turns migration off on its port (sections
+         4.3 and 5.2). In release 1.0 it migrated every flow at its first
+         descriptor that found a queue.
+=======  ==================================================================

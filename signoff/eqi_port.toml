@@ -3,80 +3,10 @@
 # Sign-off configuration of the partition
 # ============================================================================
 
-include = "signoff/eqi_port.limits.toml"
+include = ["signoff/eqi_port.limits.toml", "signoff/eqi_port_common.toml"]
 design  = "designs/eqi_port.json"
 
 [files]
 synth = "build/flow/eqi_port/synth/eqi_port.v"
 def   = "build/flow/eqi_port/final.def"
 gds   = "build/flow/eqi_port/final.gds"
-
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/eqi_port.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/eqi_port.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-# ---------------------------------------------------------------- macros
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-# ---------------------------------------------------------------- structure
-# A dequeue event's byte length (bits 18 to 5) is not used and bit 19 is
-# reserved (Interface Specification, section 3.3).
-[[allow]]
-what   = "unread_input"
-names  = ["deq_in_data[5]", "deq_in_data[6]", "deq_in_data[7]", "deq_in_data[8]", "deq_in_data[9]", "deq_in_data[10]", "deq_in_data[11]", "deq_in_data[12]", "deq_in_data[13]", "deq_in_data[14]", "deq_in_data[15]", "deq_in_data[16]", "deq_in_data[17]", "deq_in_data[18]", "deq_in_data[19]"]
-reason = "dequeue byte length and reserved bit are not used by the partition"
-
-# ---------------------------------------------------------------- scan
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# ---------------------------------------------------------------- port budgets
-# Partition budgets, derived from the top's in the Design Plan, section 6.
-[[timing.port]]
-name      = "ring_in_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.590]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "ring_out_*"
-modes     = ["func"]
-output_ns = [0.0, 0.691]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "*_pulse"
-modes     = ["func"]
-output_ns = [0.0, 0.700]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.500]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10

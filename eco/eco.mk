@@ -44,3 +44,76 @@ $(ECO_PORT)/synth/eqi_port.v: $(ECO_PORT)/synth.hash
 
 .PHONY: eco-synth
 eco-synth: $(ECO_PORT)/synth/eqi_port.v
+
+# ---------------------------------------------------------------- cone
+# The patch is found before the layout is touched; its size sets the
+# bounds of the ECO sign-off.
+$(ECO_PORT)/cone.hash: $(ECO_PORT)/synth/eqi_port.v $(ECO_PORT)/net_timing.tsv eco/cone.py FORCE
+	$(call hash,$(ECO_PORT)/synth/eqi_port.v $(FLOW_DIR)/eqi_port/final.v $(ECO_PORT)/net_timing.tsv eco/cone.py)
+
+$(ECO_PORT)/cone.tcl: $(ECO_PORT)/cone.hash
+	$(PYTHON) eco/cone.py --routed $(FLOW_DIR)/eqi_port/final.v --patched $(ECO_PORT)/synth/eqi_port.v \
+	  --liberty $(call tech_value,TECH_LIB_SS) $(call tech_value,TECH_MACRO_LIB) --timing $(ECO_PORT)/net_timing.tsv \
+	  --out $(ECO_PORT)/cone.json --tcl $@.new > $(ECO_PORT)/cone.log 2>&1 || { cat $(ECO_PORT)/cone.log; exit 1; }
+	mv $@.new $@
+	cat $(ECO_PORT)/cone.log
+
+# ---------------------------------------------------------------- ECO on the routed partition
+$(ECO_PORT)/eco.hash: $(ECO_PORT)/cone.tcl eco/eco_port.tcl $(FLOW_DIR)/eqi_port/final.gds $(eqi_port_COMMON) FORCE
+	$(call hash,$(ECO_PORT)/cone.tcl eco/eco_port.tcl $(FLOW_DIR)/eqi_port/final.odb $(filter-out FORCE,$(eqi_port_COMMON)))
+
+$(ECO_PORT)/eco.odb: $(ECO_PORT)/eco.hash
+	env $(eqi_port_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$(FLOW_DIR)/eqi_port/final.odb \
+	  FLOW_OUTPUT=$(basename $@) ECO_PATCH=$(ECO_PORT)/cone.tcl \
+	  $(PNR) eco/eco_port.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	grep '^eco:' $(basename $@).log
+
+# ---------------------------------------------------------------- final database, netlist, GDS
+$(ECO_PORT)/final.gds: $(ECO_PORT)/eco.odb flow/final.tcl flow/gds.py
+	env $(eqi_port_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$(ECO_PORT)/eco.odb FLOW_OUTPUT=$(ECO_PORT)/final \
+	  $(PNR) flow/final.tcl > $(ECO_PORT)/final.log 2>&1 || { tail -20 $(ECO_PORT)/final.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_PORT)/final.def --top eqi_port --lyt $(TECH_LYT) \
+	  --lef $(call tech_value,TECH_LEF_FILES) $(call tech_value,TECH_MACRO_LEF) --gds $(TECH_GDS) \
+	  --allow-empty 'fakeregfile_.*' --out $@.new > $(ECO_PORT)/gds.log 2>&1 || { cat $(ECO_PORT)/gds.log; exit 1; }
+	mv $@.new $@
+	cat $(ECO_PORT)/reports/final.txt
+
+# ---------------------------------------------------------------- partition views, one session a corner
+ECO_VIEWS      := $(ECO_PORT)/abstract
+ECO_VIEW_FILES := $(ECO_VIEWS)/eqi_port.lef $(ECO_VIEWS)/eqi_port_ss.lib $(ECO_VIEWS)/eqi_port_tt.lib $(ECO_VIEWS)/eqi_port_ff.lib
+
+$(ECO_VIEW_FILES) &: $(ECO_PORT)/final.gds flow/abstract.tcl
+	mkdir -p $(ECO_VIEWS)
+	for corner in ss tt ff; do \
+	  env $(eqi_port_ENV) FLOW_CORNERS=$$corner FLOW_CLOCKS_BUILT=1 SDC_FOR_VIEWS=1 FLOW_INPUT=$(ECO_PORT)/final.odb \
+	    FLOW_OUTPUT=$(ECO_VIEWS)/abstract FLOW_VIEWS=$(ECO_VIEWS) \
+	    $(PNR) flow/abstract.tcl > $(ECO_VIEWS)_$$corner.log 2>&1 || { tail -20 $(ECO_VIEWS)_$$corner.log; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------- top with the ECO'd partition
+# The top's layout is release 1.0's; its GDS is merged again with the new
+# partition.
+ECO_TOP := $(ECO_DIR)/eqi_top
+
+$(ECO_TOP)/final.gds: $(FLOW_DIR)/eqi_top/final.gds $(ECO_PORT)/final.gds $(ECO_VIEWS)/eqi_port.lef flow/gds.py
+	mkdir -p $(@D)
+	cp $(FLOW_DIR)/eqi_top/final.def $(FLOW_DIR)/eqi_top/final.odb $(FLOW_DIR)/eqi_top/final.v $(FLOW_DIR)/eqi_top/final.spef $(@D)/
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(@D)/final.def --top eqi_top --lyt $(TECH_LYT) \
+	  --lef $(call tech_value,TECH_LEF_FILES) $(call tech_value,TECH_MACRO_LEF) $(ECO_VIEWS)/eqi_port.lef \
+	  --gds $(TECH_GDS) $(ECO_PORT)/final.gds \
+	  --allow-empty 'fakeregfile_.*' --out $@.new > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: eco-cone eco-port eco-views eco-top eco
+eco-cone:  $(ECO_PORT)/cone.tcl
+eco-port:  $(ECO_PORT)/final.gds
+eco-views: $(ECO_VIEWS)/eqi_port.lef
+eco-top:   $(ECO_TOP)/final.gds
+eco:       eco-views eco-top
+
+# ---------------------------------------------------------------- timing of the routed partition
+$(ECO_PORT)/net_timing.tsv: $(FLOW_DIR)/eqi_port/final.gds eco/net_timing.tcl
+	mkdir -p $(@D)
+	env $(eqi_port_ENV) FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$(FLOW_DIR)/eqi_port/final.odb ECO_SPEF=$(FLOW_DIR)/eqi_port/final.spef \
+	  FLOW_OUTPUT=$@.new $(PNR) eco/net_timing.tcl > $(ECO_PORT)/net_timing.log 2>&1 || { tail -20 $(ECO_PORT)/net_timing.log; exit 1; }
+	mv $@.new $@

@@ -19,3 +19,27 @@ gds   = "build/eco/eqi_port/final.gds"
 start  = "build/flow/eqi_port/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "functional ECO of release 1.1 on the routed partition of release 1.0"
+
+# ---------------------------------------------------------------- ECO targets
+# Bounds set from the cone before the ECO ran (10 cells and nets; 39 nets
+# with the cut points and the moved pins), at twice the cone, and the
+# setup slack at SS no more than 10 ps below release 1.0's +38.6 ps.
+[[goal]]
+figure = "cells_added"
+max    = 20
+
+[[goal]]
+figure = "cells_removed"
+max    = 20
+
+[[goal]]
+figure = "cells_resized"
+max    = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 78
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.0286

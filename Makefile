@@ -12,6 +12,10 @@ SIGNOFF      ?= signoff
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 
+# The hand-off views are release 1.1's: the ECO'd partition, and the top
+# with it. Release 1.0's come from HANDOFF_LAYOUT=$(BUILD)/flow.
+HANDOFF_LAYOUT ?= $(BUILD)/eco
+
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
@@ -22,6 +26,7 @@ include scripts/own_checks.mk
 include tools/xcheck.mk
 include flow/tech/fit.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # The testbench's make include is not yet in every checkout.
 -include tb/bench.mk
@@ -81,7 +86,8 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
 CI_STEPS          ?= signoff-port flow-port flow-top signoff-top layout-port equiv early-port \
-                     layout-top early-top floorplan-port floorplan-top selftest-sources selftest-layout
+                     layout-top early-top floorplan-port floorplan-top selftest-sources selftest-layout \
+                     signoff-port-eco signoff-top-eco
 
 include ci.mk
 
@@ -114,10 +120,20 @@ ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
+# Release 1.1: the same checks on the patched sources
+.PHONY: ci-signoff-port-eco ci-signoff-top-eco
+ci-signoff-port-eco: $(ECO_TREE)/applied.txt
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_port_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff-port-eco,$(CI_DIR)/signoff-port-eco.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
+
+ci-signoff-top-eco: $(ECO_TREE)/applied.txt $(FLOW_DIR)/eqi_top/2_pdn.odb
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_top_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
+	  --out $(CI_DIR)/signoff-top-eco,$(CI_DIR)/signoff-top-eco.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
+
 # ---------------------------------------------------------------- layout of both levels
 # The top places the partition by views of the routed partition.
 .PHONY: ci-flow-port ci-flow-top ci-layout-port ci-layout-top ci-equiv
-ci-flow-port: eqi_port-gpl
+ci-flow-port: eqi_port-gpl eco-tree
 
 ci-flow-top: eqi_top-dpl
 
@@ -171,9 +187,14 @@ ci-selftest-layout:
 # own scripts. Only SIGNOFF PASS counts for a level.
 
 SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top \
-                 xcheck flat-timing layout-figures slvt-share correlation stage-gates selftest-routed ir-map
+                 xcheck flat-timing layout-figures slvt-share correlation stage-gates selftest-routed ir-map \
+                 eqi_port_eco eqi_top_eco $(ECO_CHECKS)
 
-signoff: layout eqi_port-abstract
+handoff: $(if $(filter $(BUILD)/eco,$(HANDOFF_LAYOUT)),eco)
+
+# Release 1.0 is rebuilt and signed off first; the ECO of release 1.1 then
+# starts from its routed partition.
+signoff: layout eqi_port-abstract eco
 	@passed=0; failed=0; \
 	for item in $(SIGNOFF_ITEMS); do \
 	  if $(MAKE) --no-print-directory -j1 signoff-$$item; then passed=$$((passed + 1)); \
@@ -183,7 +204,7 @@ signoff: layout eqi_port-abstract
 	[ $$failed -eq 0 ]
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_ITEMS))
-signoff-eqi_port signoff-eqi_top: signoff-%:
+signoff-eqi_port signoff-eqi_top signoff-eqi_port_eco signoff-eqi_top_eco: signoff-%:
 	@$(call verdict,$(SIGNOFF) run signoff/$*.toml -j $(THREADS),$(BUILD)/signoff/$*.log,"SIGNOFF PASS"*)
 
 signoff-floorplan-port: ci-floorplan-port
@@ -191,6 +212,8 @@ signoff-floorplan-top: ci-floorplan-top
 
 # The project's own scripts, on the routed levels and sign-off's results
 $(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures slvt-share correlation stage-gates ir-map): signoff-%: %
+
+$(addprefix signoff-,$(ECO_CHECKS)): signoff-%: %
 
 # The self-test cases that need both levels signed off
 signoff-selftest-routed: check-selftest-routed

@@ -28,6 +28,8 @@ CI_CORES_FLOW    ?= $(call ci_part,$(CI_CORES_TOP) + $(CI_CORES_LAYOUT))
 # Threads of each step's tool runs
 ci.threads.signoff-port     := $(CI_CORES_PORT)
 ci.threads.signoff-top      := $(CI_CORES_TOP)
+ci.threads.signoff-port-eco := $(CI_CORES_PORT)
+ci.threads.signoff-top-eco  := $(CI_CORES_TOP)
 ci.threads.flow-port        := $(CI_CORES_FLOW)
 ci.threads.flow-top         := $(CI_CORES_FLOW)
 ci.threads.selftest-sources := $(CI_CORES_SOURCES)
@@ -52,6 +54,8 @@ ci.after.early-top       := layout-top
 ci.after.floorplan-port  := early-top
 ci.after.floorplan-top   := floorplan-port
 ci.after.selftest-layout := floorplan-top
+ci.after.signoff-port-eco := signoff-port flow-port
+ci.after.signoff-top-eco  := signoff-top
 
 ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step))))
 
@@ -61,7 +65,7 @@ ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$
 # walk them, but each in turn.
 CI_BUILT := $(TECH_DIR)/outputs.hash \
             $(addprefix $(FLOW_DIR)/eqi_port/,3_gpl.odb 5_dpl.odb final.gds) $(PORT_VIEW_FILES) \
-            $(addprefix $(FLOW_DIR)/eqi_top/,2_pdn.odb 3_gpl.odb 5_dpl.odb)
+            $(addprefix $(FLOW_DIR)/eqi_top/,2_pdn.odb 3_gpl.odb 5_dpl.odb) $(ECO_TREE)/applied.txt
 
 ci_held = $(if $(filter flow-% signoff-port selftest-sources,$(1)),,$(addprefix -o ,$(CI_BUILT)))
 

@@ -136,3 +136,52 @@ C9    Hold at FF not worked; early clocking  moderate  FF need and hold time sta
       dismissed though 60 ps covers most of            registers with chains reordered were not
       the need                                         tried again
 ====  =====================================  ========  ==========================================  ==========================================
+
+4. Review of release 1.1
+========================
+
+The change of release 1.1 (Interface Specification, sections 4.3, 4.7, 5.2,
+6.1 and 7) and the ECO plan (Release 1.1 ECO, sections 2 to 4) were read
+against the requirements by a reviewer who had no part in them, before the
+ECO was run. The cases worked were a ``THRESHOLD`` write beside a migrating
+descriptor, the last free queue taken in the cycle of the write, an owner
+when migration is turned off, a core reset while ``THRESHOLD`` is zero, a
+management reset during the write, scan, and the ECO method and its bounds.
+The findings are listed below.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix or outcome                              Covered by
+====  =====================================  ========  ==========================================  ==========================================
+E1    The new behaviour needs all 28         serious   The bits of a register share a bias in      ``equiv`` of ``eqi_port_eco``; a patch
+      ``THRESHOLD`` bits at zero, which                each word, so whole words are zero in       found on random patterns alone failed it
+      uniform random patterns almost                   about 5% of the patterns, and each point    (159 registers), run record r07
+      never give, so the cone finder                   of change is also checked on a second
+      would miss the changed endpoints                 set in which ``THRESHOLD`` is held at
+                                                       zero. The sign-off's equivalence check
+                                                       proves the result
+E2    Walking back from every changed        serious   The ECO moves one routed net instead: the   ``slack`` and the goals of
+      register rebuilds the tail of the                net takes X OR NOT ``migrate_on``, where    ``eqi_port_eco``
+      UPD decision (994 cells) after the               the patched synthesis also computes that
+      loop's sum and compare                           value. 10 cells, none on the loop
+E3    A bound of twice the cone's 10 nets    moderate  The net bound counts the cut points and     Goals of ``eqi_port_eco``
+      fails for the intended patch, whose              the moved pins: 39 nets, bound 78
+      inputs alone touch 28 nets
+E4    Scan inputs (SI, SE) of registers      moderate  No change: only D with ``scan_en`` held     ``eco-scan-shift`` through all 70 chains
+      could count as changed endpoints                 at zero, clock-gate enables, macro inputs
+      and rewire the chains                            and output ports are endpoints
+E5    With the response held back, a         moderate  Section 4.3 states the window from the      Bench run ``threshold_edge``
+      descriptor long before the response              write's data beat to 32 cycles after the
+      sees the new value, which "within 32             response header
+      cycles of the response" does not
+      allow
+E6    A management reset during the write    minor     Section 6.2 states that such a request      Document
+      has no stated outcome                            may or may not be performed and is read
+                                                       back
+E7    The frozen table leaves out scan       minor     The frozen check has no item for chain      ``eco-scan-shift``, ``grid`` and ``rtl``
+      order, power grid and the wires of               order or for the wires of some nets only;   of ``eqi_port_eco``
+      untouched nets; nothing proves the               the chains are flushed by the scan shift
+      synthesis equal to the patched RTL               check and the grid by ``grid``. The
+                                                       ``rtl`` check proves the ECO'd netlist
+                                                       against the patched RTL
+====  =====================================  ========  ==========================================  ==========================================
+

@@ -59,32 +59,61 @@ synthesis script and settings of release 1.0.
 3.2 Cone
 --------
 
-No tool computes a functional patch. The ECO script compares the patched
+No tool computes a functional patch. The cone finder compares the patched
 synthesis netlist with the routed netlist of release 1.0 by simulation of
-random and biased patterns:
+16,384 patterns:
 
-1. Registers, macros, ports and clock gates are matched by name.
-2. Every register input, clock-gate enable, macro input and output port whose
-   function differs between the two netlists is a changed endpoint.
-3. From each changed endpoint the patched netlist is walked back. A net whose
-   function is found in the routed netlist (with enough ones and zeros in its
-   patterns to be trusted) is a cut point, and the walk stops there. Every
-   other gate on the way is part of the cone.
-4. The cone's gates are created in the routed database with the cut points
-   as their inputs, and each changed endpoint is moved to the cone's output.
-5. Gates of the routed netlist that drive nothing afterwards are swept.
+1. Registers, macros, ports and clock gates are matched by name and are the
+   free variables. The bits of one register share a bias in each word of 64
+   patterns, chosen from 0.03 to 0.97, so whole registers are often all zero
+   or all one (``THRESHOLD`` is zero in about 5% of the patterns).
+2. Every register input (with ``scan_en`` held at zero), clock-gate enable,
+   macro input and output port whose patterns differ is a changed endpoint.
+   Scan inputs are never endpoints.
+3. The new signal is a net of the patched netlist that is computed from
+   registers and ports alone and read by old logic. For this change it is
+   ``~migrate_on``, the zero test of ``THRESHOLD``.
+4. A point of change is a routed net X whose loads can all take X AND S or
+   X OR S, for the new signal S, where the patched netlist itself computes
+   that value. Points are tried in order of the setup slack that they would
+   keep, estimated from the routed database's timing, and one is kept when it
+   puts right at least one changed endpoint and puts wrong none. Each point is
+   checked on the random patterns and on a second set in which the
+   registers behind S hold the value that makes S act.
+5. Where no set of points serves, the fan-in cone of every changed endpoint
+   is taken from the patched netlist instead, cut at nets whose patterns the
+   routed netlist also has.
 
-The cone is written before the ECO runs, and its size sets the ECO's bounds:
-at most twice the cone for cells added, removed and resized and for nets
-routed again. The equivalence check of sign-off then proves the ECO'd netlist
-against the patched synthesis, register by register.
+Simulation only proposes the patch. The sign-off's equivalence check proves
+the ECO'd netlist against the patched synthesis, register by register, and its
+RTL check against the patched RTL.
+
+For this change the finder found 66 changed endpoints and one point of
+change, so the patch is the zero test of ``THRESHOLD`` (nine gates) and one
+OR gate, 10 cells. The whole cone of the changed endpoints would have been
+994 cells. The new gates are SLVT cells of drive 2, because the zero test
+reaches the point later than the logic that it joins.
+
+Table 1 gives the cone and the bounds that it sets.
+
+=====================  =======  ======
+Figure                 Cone     Bound
+=====================  =======  ======
+Cells added            10       20
+Cells removed          0        20
+Cells resized          0        20
+Nets routed again      39       78
+=====================  =======  ======
+
+The nets routed again are the cone's own nets, its cut points and the nets
+of the moved pins.
 
 3.3 Layout
 ----------
 
-The ECO stage works on the routed, filled database of release 1.0. Every cell
-of that database is locked, the fillers where the new cells land are
-removed, and only the new cells are legalized. The wires of every net whose
+The ECO stage works on the routed, filled database of release 1.0. The
+fillers are removed, every other cell is locked, and only the new cells are
+legalized, each starting at the mean place of the cells on its nets. The wires of every net whose
 pins changed are removed, the router routes those nets again in incremental
 mode, and the gaps are filled. Extraction, netlist, GDS and the partition's
 views (one session a corner) follow as in release 1.0.
@@ -102,7 +131,7 @@ database, and the ECO's own goals. The goals are the cone bounds of section
 3.2 and the partition's setup slack at SS, no worse than release 1.0's
 +38.6 ps by more than 10 ps.
 
-Table 1 lists what each frozen table keeps.
+Table 2 lists what each frozen table keeps.
 
 =========  ===========================================================
 Level      Kept from release 1.0

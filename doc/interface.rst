@@ -214,10 +214,12 @@ idle detection and reclaim work as with any other threshold, so an entry
 that owns a dedicated queue keeps it until the queue is reclaimed or the
 entry is evicted. The port's ``MIGRATIONS`` counter stays still and
 ``migrate_pulse`` stays low. A write of ``THRESHOLD`` from zero to a non-zero
-value, or back, takes effect like any other register write (section 4.7):
-descriptors within 32 cycles of the response may see either value. After
-that window a flow whose count reaches the new threshold migrates at its
-next descriptor that finds a queue. In release 1.0 a threshold of zero
+value, or back, takes effect like any other register write (section 4.7).
+Descriptors sampled before the write's data beat is accepted see the old
+value, those sampled from then until 32 core cycles after its response header
+is loaded may see either value, and later ones see the new value. After that
+window a flow whose count reaches the new threshold migrates at its next
+descriptor that finds a queue. In release 1.0 a threshold of zero
 migrated every flow at its first descriptor that found a queue.
 
 4.4 Drain and hold
@@ -474,7 +476,9 @@ While the management domain is in reset the management side, the two
 crossing FIFOs and ``mgmt_in_ready`` are reset, and ``mgmt_out_valid`` is
 low. A request that is open when the domain enters reset gets no response,
 or no further beat of a response whose header has already moved, and a
-response that the ring returns for it later is discarded. Descriptors, dequeue events, the tables and every register keep
+response that the ring returns for it later is discarded. Such a request may
+or may not have been performed, so software reads back a register that it
+was writing when the reset came. Descriptors, dequeue events, the tables and every register keep
 working and keep their values. After the reset ``mgmt_in_ready`` stays low
 until the core side holds no request from before the reset. The first request
 beat accepted after a reset may be presented in the first cycle in which

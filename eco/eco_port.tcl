@@ -12,8 +12,17 @@ set reports [file join [file dirname $output] reports]
 file mkdir $reports
 set block [ord::get_db_block]
 
+# ---------------------------------------------------------------- UPD loop
+# The loop's registers: the table's update stage and the bypass history
+proc loop_slack {} {
+  set pins [get_pins -quiet -of_objects [get_cells {u_hh_table.tw_* u_hh_table.upd_* u_hh_table.hist_*}] -filter "direction == input"]
+  set path [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+  return [get_property $path slack]
+}
+
 extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
-puts [format "eco: release 1.0, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts [format "eco: release 1.0, setup WNS %.1f ps, hold WNS %.1f ps, UPD loop %.1f ps" \
+  [worst_slack -max] [worst_slack -min] [loop_slack]]
 
 # ---------------------------------------------------------------- netlist edits
 global_route -start_incremental
@@ -103,6 +112,7 @@ puts $file [join $touched \n]
 close $file
 
 global_route -end_incremental
+write_db [file rootname $output]_grt.odb
 detailed_route -output_drc $reports/eco_function_drc.rpt -droute_end_iter 64 -verbose 1
 
 filler_placement $tech(fill_cells)
@@ -110,7 +120,10 @@ global_connect
 check_placement -verbose
 
 extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
-puts [format "eco: release 1.1, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts [format "eco: release 1.1, setup WNS %.1f ps, hold WNS %.1f ps, UPD loop %.1f ps" \
+  [worst_slack -max] [worst_slack -min] [loop_slack]]
+report_checks -path_delay max -to [get_pins -of_objects [get_cells {u_hh_table.tw_* u_hh_table.upd_* u_hh_table.hist_*}] -filter "direction == input"] \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_loop_setup.rpt
 report_checks -path_delay max -through [get_pins eco_*/Y] -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/eco_cone_setup.rpt
 report_checks -path_delay min -through [get_pins eco_*/Y] -group_path_count 5 -endpoint_path_count 1 \

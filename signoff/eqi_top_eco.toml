@@ -27,3 +27,17 @@ start  = "build/flow/eqi_top/final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.1 changes only the partition; the top's layout is release 1.0's"
+
+# ---------------------------------------------------------------- ECO targets
+# The top's own layout is not touched.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0

@@ -183,5 +183,11 @@ E7    The frozen table leaves out scan       minor     The frozen check has no i
       synthesis equal to the patched RTL               check and the grid by ``grid``. The
                                                        ``rtl`` check proves the ECO'd netlist
                                                        against the patched RTL
+E8    A test that lowers ``IDLE_CYCLES``     moderate  Found while the tests of release 1.1 were   Bench runs ``threshold_off`` and
+      while every queue is owned expects a             written. Each queue's idle time runs from   ``threshold_edge``, which send each
+      reclaim at once; the design reclaims             the value at its last use, in releases 1.0  owner a descriptor after the write
+      only after the old value has passed,             and 1.1. Section 4.5 now states it; the
+      and section 4.5 did not say which                design is not changed
+      value counts
 ====  =====================================  ========  ==========================================  ==========================================
 

@@ -247,6 +247,10 @@ A dedicated queue is idle when all of the following hold:
 * no descriptor that hit its owner entry is between the table update and
   the output register.
 
+A queue's idle time is measured against the value of ``IDLE_CYCLES`` at its
+last allocation or descriptor, so a write of ``IDLE_CYCLES`` applies to a
+queue from its next allocation or descriptor on.
+
 Whenever the pool is empty, the port returns the least recently used idle
 queue to the pool. Allocation and sending a descriptor both count as use.
 After reset the order is queue 0 least recently used to queue DQ - 1 most

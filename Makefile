@@ -27,6 +27,8 @@ include tools/xcheck.mk
 include flow/tech/fit.mk
 include eco/eco.mk
 include eco/checks.mk
+include eco/enables.mk
+include eco/selftest.mk
 
 # The testbench's make include is not yet in every checkout.
 -include tb/bench.mk
@@ -87,7 +89,7 @@ CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
 CI_STEPS          ?= signoff-port flow-port flow-top signoff-top layout-port equiv early-port \
                      layout-top early-top floorplan-port floorplan-top selftest-sources selftest-layout \
-                     signoff-port-eco signoff-top-eco
+                     signoff-port-eco signoff-top-eco eco-enables
 
 include ci.mk
 
@@ -129,6 +131,11 @@ ci-signoff-port-eco: $(ECO_TREE)/applied.txt
 ci-signoff-top-eco: $(ECO_TREE)/applied.txt $(FLOW_DIR)/eqi_top/2_pdn.odb
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-top-eco,$(CI_DIR)/signoff-top-eco.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
+
+# The enable check of the patched partition, and its two mutant cases
+.PHONY: ci-eco-enables
+ci-eco-enables: $(ECO_TREE)/applied.txt
+	@$(MAKE) --no-print-directory eco-enables eco-selftest
 
 # ---------------------------------------------------------------- layout of both levels
 # The top places the partition by views of the routed partition.

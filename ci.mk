@@ -56,6 +56,7 @@ ci.after.floorplan-top   := floorplan-port
 ci.after.selftest-layout := floorplan-top
 ci.after.signoff-port-eco := signoff-port flow-port
 ci.after.signoff-top-eco  := signoff-top
+ci.after.eco-enables      := flow-port
 
 ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step))))
 

@@ -6,7 +6,8 @@
 # release 1.0 layout and their sign-off results (build/signoff/*_eco).
 
 ECO_OWN    := $(OWN_DIR)/eco
-ECO_CHECKS := eco-scan-shift eco-xcheck eco-flat-timing eco-layout-figures eco-slvt-share eco-correlation
+ECO_CHECKS := eco-scan-shift eco-xcheck eco-flat-timing eco-layout-figures eco-slvt-share eco-correlation \
+              eco-enables eco-selftest
 
 .PHONY: eco-checks $(ECO_CHECKS)
 

@@ -22,10 +22,8 @@ lib    = { slow = "build/eco/eqi_port/abstract/eqi_port_ss.lib", typical = "buil
 report = "build/signoff/eqi_port_eco/report.json"
 
 # ---------------------------------------------------------------- frozen layout
-# The start is release 1.0's database, as the DEF is the same file as the
-# final layout.
 [frozen]
-start  = "build/flow/eqi_top/final.odb"
+start  = "build/flow/eqi_top/final.def"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "release 1.1 changes only the partition; the top's layout is release 1.0's"

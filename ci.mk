@@ -11,6 +11,10 @@ CI_STEP_DIR := $(CI_DIR)/steps
 # and the self-test cases that read only the sources (1). The flow steps also
 # take the top lane's cores, which are idle until the top's power grid exists.
 #
+# The release 1.1 sign-offs run beside release 1.0's, each with the same
+# share as its level's: a sign-off of these checks keeps only 2 to 4 cores
+# busy, so the four together stay within the machine.
+#
 # With -j 6 a sign-off builds its bench, coverage and mutant models at the
 # same time. With -j 4 it built them one after another, and the partition's
 # run took 15 minutes instead of 10, so the two sign-offs get the larger
@@ -54,8 +58,8 @@ ci.after.early-top       := layout-top
 ci.after.floorplan-port  := early-top
 ci.after.floorplan-top   := floorplan-port
 ci.after.selftest-layout := floorplan-top
-ci.after.signoff-port-eco := signoff-port flow-port
-ci.after.signoff-top-eco  := signoff-top
+ci.after.signoff-port-eco := flow-port
+ci.after.signoff-top-eco  := flow-top
 ci.after.eco-enables      := flow-port
 
 ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step))))

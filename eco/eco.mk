@@ -124,3 +124,15 @@ $(ECO_PORT)/net_timing.tsv: $(FLOW_DIR)/eqi_port/final.gds eco/net_timing.tcl
 	env $(eqi_port_ENV) FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$(FLOW_DIR)/eqi_port/final.odb ECO_SPEF=$(FLOW_DIR)/eqi_port/final.spef \
 	  FLOW_OUTPUT=$@.new $(PNR) eco/net_timing.tcl > $(ECO_PORT)/net_timing.log 2>&1 || { tail -20 $(ECO_PORT)/net_timing.log; exit 1; }
 	mv $@.new $@
+
+# ---------------------------------------------------------------- picture of the ECO
+# The partition's macros, the new cells, the cells on the nets routed again
+# and those nets' wires.
+$(ECO_PORT)/reports/eco.png: $(ECO_PORT)/final.gds eco/picture.py flow/image.tcl
+	$(PYTHON) eco/picture.py --def $(ECO_PORT)/final.def --nets $(ECO_PORT)/reports/eco_nets.txt --out $(ECO_PORT)/reports/eco_picture.def
+	env TECH_TCL=$(TECH_DIR)/tech.tcl FLOW_DEF=$(ECO_PORT)/reports/eco_picture.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/image.tcl > $(ECO_PORT)/reports/eco_picture.log 2>&1 \
+	  || { tail -5 $(ECO_PORT)/reports/eco_picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PORT)/reports/eco.png

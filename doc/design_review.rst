@@ -142,8 +142,8 @@ C9    Hold at FF not worked; early clocking  moderate  FF need and hold time sta
 
 The change of release 1.1 (Interface Specification, sections 4.3, 4.7, 5.2,
 6.1 and 7) and the ECO plan (Release 1.1 ECO, sections 2 to 4) were read
-against the requirements by a reviewer who had no part in them, before the
-ECO was run. The cases worked were a ``THRESHOLD`` write beside a migrating
+against the requirements in a review kept apart from their writing, before
+the ECO was run. The cases worked were a ``THRESHOLD`` write beside a migrating
 descriptor, the last free queue taken in the cycle of the write, an owner
 when migration is turned off, a core reset while ``THRESHOLD`` is zero, a
 management reset during the write, scan, and the ECO method and its bounds.

@@ -143,3 +143,37 @@ eqi_top    ports, netlist, clock tree, placement, pins, pin order,
 
 The release 1.0 configurations keep passing, so a rebuild of release 1.0
 stays signed off.
+
+5. Result
+=========
+
+The ECO of run r07 is listed below against release 1.0's run r06. Setup is
+the sign-off's worst slack at SS with 5% OCV, and hold its worst at FF.
+
+=================================  ============  ============  ==================
+Figure                             r06 (1.0)     r07 (1.1)     Goal or limit
+=================================  ============  ============  ==================
+Partition setup at SS              +38.6 ps      +38.4 ps      at least +28.6 ps
+Partition hold at FF               +14.9 ps      +14.9 ps      at least 0
+Top setup at SS                    +182.6 ps     +182.5 ps     at least 0
+Top hold at FF                     +15.4 ps      +15.4 ps      at least 0
+Cells added                        -             10            at most 20
+Cells removed                      -             0             at most 20
+Cells resized                      -             0             at most 20
+Cells moved                        -             0             none (frozen)
+Nets routed again                  -             39            at most 78
+Top cells added, removed, nets     -             0, 0, 0       0 (frozen)
+Partition cells, placed            19,411        19,421        -
+Partition power at the workload    56.92 mW      56.92 mW      -
+Registers proved equal             3,291         3,291         all
+=================================  ============  ============  ==================
+
+The last row is the sign-off's equivalence check of the routed netlist
+against the synthesis of its own release.
+
+The worst path through the new cells runs from ``u_migrate.pool[1]`` through
+the new OR gate to ``u_migrate.pool[13]``, with +242.2 ps at SS on the
+flow's own extraction. The worst setup slack into the UPD loop's registers
+(the table's update, bypass and history registers) is +50.9 ps before and
+after the ECO on the same extraction, so the loop did not lengthen. Run r07's
+record gives the sign-off lines and what failed on the way.

@@ -30,6 +30,10 @@ r05    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,
 r05    eqi_top   sign-off    +182.6     0         +15.4      0         0      2,477.5      r05_signoff
 r06    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,806.1      r06_signoff
 r06    eqi_top   sign-off    +182.6     0         +15.4      0         0      2,477.5      r06_signoff
+r07    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,806.1      r07_signoff
+r07    eqi_top   sign-off    +182.6     0         +15.4      0         0      2,477.5      r07_signoff
+r07    eqi_port  ECO 1.1     +38.4      0         +14.9      -         0      2,807.7      r07_signoff
+r07    eqi_top   ECO 1.1     +182.5     0         +15.4      -         0      2,477.5      r07_signoff
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not
@@ -39,3 +43,8 @@ markers left after detailed routing; no sign-off ran on them. From r02 on the fi
 of the whole sign-off run: slacks on extracted parasitics with propagated
 clocks, overflow at the end of global route, and the sign-off DRC markers in
 the rules that stock blocks do not break (the deck samples windows).
+
+The r07 rows are release 1.0 rebuilt and signed off again, and release 1.1:
+the ECO of the routed partition, with the top's layout unchanged. The ECO
+routes its 39 nets in the router's incremental mode, whose global route
+prints no overflow figure, so that column is empty there.

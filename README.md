@@ -120,6 +120,10 @@ Open and weak, none failing a check of the sign-off or of the project:
   upper-bank read without a valid descriptor (heavy-hitter table, line 71).
   Neither changes an output; the enable check asserts both enables inside
   the partition and fails on each mutant.
+- Release 1.0's configuration of the top keeps its survivor
+  `rtl/eqi_migrate.sv:82` (`~pool[e]` stuck at 1 in `first_free` of port 7),
+  since release 1.0's bench stays as it was; release 1.1's bench adds a
+  pool-order test that catches it (30 of 30 in run r07).
 - Release 1.1: the test of a `THRESHOLD` write of zero racing a migration
   that takes the last free queue accepts either outcome inside the window,
   so it does not tell the releases apart; the steps after a queue is freed

@@ -10,6 +10,9 @@ set spread_pct 5.0
 set insertion_budget 250.0
 set unannotated_pct 1.0
 
+# Release 1.2 bound on the cells that hold repair leaves in the top
+set hold_cell_bound [dict create eqi_top 1500]
+
 proc row {ok name detail} {
   puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
   if {!$ok} { set ::failed 1 }
@@ -72,6 +75,13 @@ foreach inst [$block getInsts] {
   }
   set area($kind) [expr {$area($kind) + $size}]
 }
+# ---------------------------------------------------------------- hold cells
+# The repairs name each cell that they insert for hold hold<N>.
+set count(hold) 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} { incr count(hold) }
+}
+
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set utilization [expr {100.0 * ($area(cells) + $area(macros)) / $core_area}]
@@ -133,6 +143,7 @@ puts [format "%-28s %12.1f um2" "macro area" $area(macros)]
 puts [format "%-28s %12.1f um2" "tap area" $area(taps)]
 puts [format "%-28s %12.1f um2" "fill and decap area" $area(fill)]
 puts [format "%-28s %12d" "cells" $count(cells)]
+puts [format "%-28s %12d" "hold cells" $count(hold)]
 puts [format "%-28s %12.1f %%" "utilization" $utilization]
 puts [format "%-28s %12.1f %%" "utilization with taps" $with_taps]
 puts [format "%-28s %12d" "core_clk registers" [dict size $arrival]]
@@ -180,6 +191,11 @@ if {$level eq "eqi_top"} {
 } else {
   row [expr {$mean <= $insertion_budget}] insertion_delay \
     [format "mean %.1f ps at SS (%.1f to %.1f), budget %.0f ps" $mean $first $last $insertion_budget]
+}
+
+if {[dict exists $hold_cell_bound $level]} {
+  set bound [dict get $hold_cell_bound $level]
+  row [expr {$count(hold) <= $bound}] hold_cells "$count(hold) cells inserted for hold, at most $bound"
 }
 
 if {$failed} {

@@ -142,10 +142,29 @@ IR_MAP_DIR ?= $(OWN_DIR)/ir
 .PHONY: ir-map
 ir-map:
 	@block_mw=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
-	  $(SIGNOFF_OUT)/eqi_port/report.json) || { echo "FAIL ir_map: no partition power in $(SIGNOFF_OUT)/eqi_port"; exit 1; }; \
+	  $(SIGNOFF_OUT)/eqi_port_eco/report.json) || { echo "FAIL ir_map: no partition power in $(SIGNOFF_OUT)/eqi_port_eco"; exit 1; }; \
 	mkdir -p $(IR_MAP_DIR); \
 	env QT_QPA_PLATFORM=offscreen IR_SIGNOFF=$(SIGNOFF_OUT)/eqi_top IR_OUT=$(IR_MAP_DIR) IR_SOURCES=$(FLOW_DIR)/eqi_top \
 	  IR_BLOCK_MW=$$block_mw IR_VOLTS=0.7 $(OPENROAD) -no_splash -gui -exit scripts/ir_map.tcl > $(IR_MAP_DIR)/map.log 2>&1 \
 	  || { tail -5 $(IR_MAP_DIR)/map.log; exit 1; }; \
 	grep '^ir_map\|Percentage' $(IR_MAP_DIR)/map.log; \
 	$(PYTHON) scripts/ir_map.py --maps $(IR_MAP_DIR) --png $(IR_MAP_DIR)/NET.png
+
+# ============================================================================
+# Hold cells
+# ============================================================================
+# The cells that hold repair left in each level's layout, by the stage that
+# inserted them and the class of end they serve. A table for the run
+# records; the top's bound is a row of the layout figures.
+
+hold_cells = $(PYTHON) scripts/hold_cells.py --level $(1) \
+             --lef $(call tech_value,TECH_LEF_FILES) $(call tech_value,TECH_MACRO_LEF) $(TOP_PORT_VIEWS)/eqi_port.lef \
+             $(foreach stage,6_cts 7_grt 8_drt,--stage $(stage)=$(2)/$(stage).def) --final routed=$(2)/final.def \
+             --list $(OWN_DIR)/hold_cells_$(1).tsv
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(OWN_DIR); status=0; \
+	$(call hold_cells,eqi_port,$(FLOW_DIR)/eqi_port) || status=1; \
+	$(call hold_cells,eqi_top,$(FLOW_DIR)/eqi_top) || status=1; \
+	exit $$status

@@ -128,11 +128,12 @@ check-selftest:
 # files or a wire table.
 
 OWN_DIR ?= $(BUILD)/own
-OWN_CASES := flat_fast_clock fig_slow_clock_root slvt_share_high slvt_flops gate_short_margin
+OWN_CASES := flat_fast_clock fig_slow_clock_root fig_hold_cells slvt_share_high slvt_flops gate_short_margin
 SELFTEST_CASES += $(OWN_CASES)
 
 expect.flat_fast_clock     := setup_func_SS
 expect.fig_slow_clock_root := insertion_delay
+expect.fig_hold_cells      := hold_cells
 expect.slvt_share_high     := slvt_share_eqi_port
 expect.slvt_flops          := slvt_sequential_eqi_port
 expect.gate_short_margin   := gate_eqi_port_place
@@ -158,6 +159,16 @@ selftest-fig_slow_clock_root: selftest-%: $(PORT_PLACED)
 	@env $(eqi_port_ENV) FLOW_INPUT=$(PORT_PLACED) FLOW_OUTPUT=$(case_dir)/bad \
 	  $(PNR) tests/cases/$*.tcl > $(case_dir)/edit.log 2>&1 || { tail -5 $(case_dir)/edit.log; exit 1; }
 	@$(call caught,env $(eqi_port_ENV) FLOW_INPUT=$(case_dir)/bad.odb FLOW_OUTPUT=$(case_dir)/figures \
+	  FIGURES_PARASITICS=placement $(PNR) scripts/layout_figures.tcl,$(case_dir)/figures.log,$(expect.$*))
+
+# The top's bound on hold cells, on its placed database
+TOP_PLACED := $(FLOW_DIR)/eqi_top/5_dpl.odb
+
+selftest-fig_hold_cells: selftest-%: $(TOP_PLACED)
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@env $(eqi_top_ENV) FLOW_INPUT=$(TOP_PLACED) FLOW_OUTPUT=$(case_dir)/bad \
+	  $(PNR) tests/cases/$*.tcl > $(case_dir)/edit.log 2>&1 || { tail -5 $(case_dir)/edit.log; exit 1; }
+	@$(call caught,env $(eqi_top_ENV) FLOW_INPUT=$(case_dir)/bad.odb FLOW_OUTPUT=$(case_dir)/figures \
 	  FIGURES_PARASITICS=placement $(PNR) scripts/layout_figures.tcl,$(case_dir)/figures.log,$(expect.$*))
 
 # ---------------------------------------------------------------- SLVT share

@@ -6,11 +6,29 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] gate.tcl]
 
+# ---------------------------------------------------------------- early registers
+# settings(early_latency) ps ahead of the balanced tree, built as skew.
+set tree_options {}
+if {[info exists settings(early_latency)]} {
+  set early_pins {}
+  foreach cell [all_registers -cells -edge_triggered] {
+    foreach pattern $settings(early_registers) {
+      if {[string match $pattern [get_full_name $cell]]} {
+        lappend early_pins [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+        break
+      }
+    }
+  }
+  set_clock_latency [expr {-$settings(early_latency)}] $early_pins
+  lappend tree_options -latency_as_skew
+  puts "cts: [llength $early_pins] registers clocked $settings(early_latency) ps early"
+}
+
 # ---------------------------------------------------------------- trees
 # Clock wires are estimated on M5, where the tree is routed.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tech(clock_cells) -max_skew $settings(cts_max_skew) \
-  -sink_clustering_size $settings(cts_cluster_size) -apply_ndr $settings(cts_ndr)
+  -sink_clustering_size $settings(cts_cluster_size) -apply_ndr $settings(cts_ndr) {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the mean arrival of the built tree.

@@ -21,7 +21,7 @@ remove_fillers
 repair_electrical
 repair_timing -setup -setup_margin $settings(eco_setup_margin)
 
-repair_hold $settings(eco_hold_margin)
+repair_hold $settings(eco_hold_margin) eco
 
 source [file join [file dirname [info script]] join_strips.tcl]
 detailed_placement

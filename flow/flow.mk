@@ -166,9 +166,16 @@ $$($(1)_DIR)/8_drt.odb: $$($(1)_DIR)/8_drt.hash
 $$($(1)_DIR)/9_eco.hash: $$($(1)_DIR)/8_drt.odb flow/eco.tcl flow/join_strips.tcl $$($(1)_COMMON) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^))
 
+# $(1)_ECO_SESSIONS lists the corners of each session in turn (ss+ff: both
+# in one session). The last session writes 9_eco.
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco.hash
-	env $$($(1)_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$$($(1)_DIR)/8_drt.odb FLOW_OUTPUT=$$(basename $$@) \
-	  $$(PNR) flow/eco.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+	input=$$($(1)_DIR)/8_drt.odb; sessions="$$($(1)_ECO_SESSIONS)"; \
+	for session in $$$$sessions; do \
+	  output=$$(basename $$@); [ $$$$session = $$(lastword $$($(1)_ECO_SESSIONS)) ] || output=$$(basename $$@)_$$$$session; \
+	  env $$($(1)_ENV) FLOW_CORNERS="$$$${session//+/ }" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$$$$input FLOW_OUTPUT=$$$$output \
+	    $$(PNR) flow/eco.tcl > $$$$output.log 2>&1 || { tail -20 $$$$output.log; exit 1; }; \
+	  input=$$$$output.odb; \
+	done
 
 # ---------------------------------------------------------------- final database, netlist, GDS
 $$($(1)_DIR)/final.hash: $$($(1)_DIR)/9_eco.odb flow/final.tcl flow/gds.py $$($(1)_COMMON) $(4) FORCE
@@ -203,13 +210,27 @@ endef
 # ============================================================================
 # Levels
 # ============================================================================
-# The top places the partition by its abstract and slow-corner timing view.
+# The top places the partition by its abstract and its timing views. Since
+# release 1.2 these are the views of the ECO'd partition of release 1.1
+# (eco/eco.mk), whose outline and pins are release 1.0's.
+
+# Sessions of the routed repair: the partition reads both corners in one;
+# the top reads one corner a session, as sign-off does, because with both
+# loaded the port budgets take one reference register for both corners and
+# the hold of its input-port registers read up to 17 ps better at FF.
+eqi_port_ECO_SESSIONS := ss+ff
+eqi_top_ECO_SESSIONS  := ss ff
 
 PORT_VIEWS := $(FLOW_DIR)/eqi_port/abstract
 PORT_VIEW_FILES := $(PORT_VIEWS)/eqi_port.lef $(PORT_VIEWS)/eqi_port_ss.lib $(PORT_VIEWS)/eqi_port_tt.lib $(PORT_VIEWS)/eqi_port_ff.lib
 
+TOP_PORT_DIR        := $(BUILD)/eco/eqi_port
+TOP_PORT_VIEWS      := $(TOP_PORT_DIR)/abstract
+TOP_PORT_VIEW_FILES := $(TOP_PORT_VIEWS)/eqi_port.lef $(TOP_PORT_VIEWS)/eqi_port_ss.lib $(TOP_PORT_VIEWS)/eqi_port_tt.lib \
+                       $(TOP_PORT_VIEWS)/eqi_port_ff.lib
+
 $(eval $(call level_stages,eqi_port,,,,,))
-$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(PORT_VIEWS)/eqi_port,$(PORT_VIEW_FILES),$(FLOW_DIR)/eqi_port/final.gds,$(PORT_VIEWS)/eqi_port.lef,$(FLOW_DIR)/eqi_port/final.gds))
+$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(TOP_PORT_VIEWS)/eqi_port,$(TOP_PORT_VIEW_FILES),$(TOP_PORT_DIR)/final.gds,$(TOP_PORT_VIEWS)/eqi_port.lef,$(TOP_PORT_DIR)/final.gds))
 
 # ---------------------------------------------------------------- partition views
 # One session a corner.

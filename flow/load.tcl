@@ -67,8 +67,9 @@ proc repair_electrical {} {
 # ---------------------------------------------------------------- hold repair
 # Hold buffers come from the level's share of the hold list only: the other
 # buffers are barred while the repair runs, and the delay cells, which every
-# other step leaves alone, are freed for it.
-proc repair_hold {margin} {
+# other step leaves alone, are freed for it. settings(hold_options,STAGE)
+# adds the level's own options of the repair at that stage.
+proc repair_hold {margin {stage ""}} {
   global tech settings
   set other_buffers {}
   foreach cell [get_lib_cells */BUF*] {
@@ -76,7 +77,8 @@ proc repair_hold {margin} {
   }
   set_dont_use $other_buffers
   unset_dont_use [get_lib_cells $settings(hold_cells)]
-  repair_timing -hold -hold_margin $margin
+  set options [expr {[info exists settings(hold_options,$stage)] ? $settings(hold_options,$stage) : {}}]
+  repair_timing -hold -hold_margin $margin {*}$options
   unset_dont_use $other_buffers
   set_dont_use $tech(dont_use)
 }

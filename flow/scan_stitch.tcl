@@ -7,6 +7,11 @@
 # walked from west to east in columns of 5 um, up and down in turn. A chain
 # runs from scan_in[i] to scan_out[i]; the scan output is QN, so chains
 # invert.
+#
+# Registers that the clock tree reaches early (settings(early_registers))
+# get chains of their own (settings(early_chains)), so that no chain passes
+# from an early register to a balanced one and back, which would cost a
+# hold cell at each change.
 
 set stitch_block [ord::get_db_block]
 set stitch_dbu   [$stitch_block getDbUnitsPerMicron]
@@ -40,14 +45,8 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-foreach {clock chains} $settings(chains) {
-  set flops {}
-  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
-      lappend flops [list {*}[centre $inst] $inst]
-    }
-  }
+proc stitch_chains {clock chains flops} {
+  global stitch_block column_width
   set flops [lsort -integer -index 1 $flops]
   set count [llength $chains]
   set total [llength $flops]
@@ -100,5 +99,37 @@ foreach {clock chains} $settings(chains) {
       set old $input
     }
     puts "scan: chain $chain on $clock, [llength $walk] flops"
+  }
+}
+
+# ---------------------------------------------------------------- chains of each clock
+set early_patterns [expr {[info exists settings(early_registers)] ? $settings(early_registers) : {}}]
+set early_chains   [expr {[info exists settings(early_chains)] ? $settings(early_chains) : {}}]
+
+foreach {clock chains} $settings(chains) {
+  set early {}
+  set balanced {}
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set flop [list {*}[centre $inst] $inst]
+    set name [$inst getName]
+    set is_early 0
+    foreach pattern $early_patterns {
+      if {[string match $pattern $name]} { set is_early 1 }
+    }
+    if {$is_early} { lappend early $flop } else { lappend balanced $flop }
+  }
+
+  set own_early {}
+  set own_balanced {}
+  foreach chain $chains {
+    if {$chain in $early_chains} { lappend own_early $chain } else { lappend own_balanced $chain }
+  }
+  if {[llength $early] && [llength $own_early]} {
+    stitch_chains $clock $own_early $early
+    stitch_chains $clock $own_balanced $balanced
+  } else {
+    stitch_chains $clock $chains [concat $early $balanced]
   }
 }

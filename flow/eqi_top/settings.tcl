@@ -19,10 +19,19 @@ set settings(seed)             1
 # partitions' 64 chains are their own.
 set settings(chains)           {core_clk {64 65 66 67 68} mgmt_clk {69}}
 
+# The input-port registers are clocked early (clock tree, below) and fill
+# chains 64 and 65 alone, which start at scan ports and end at them.
+set settings(early_registers)  {g_port*.u_in_regs.*}
+set settings(early_chains)     {64 65}
+
 # ---------------------------------------------------------------- clock tree
 set settings(cts_max_skew)        40
 set settings(cts_cluster_size)    24
 set settings(cts_ndr)             root_only
+# The input-port registers are reached this much before the balanced tree,
+# in ps at SS, so that a minimum input delay of zero from the mean arrival
+# meets their hold without delay cells (Design Plan, section 4.1).
+set settings(early_latency)       75
 set settings(repair_setup_margin) 20
 # Before routing, hold is repaired only where it fails: a margin just
 # under zero stops the repair padding ends that meet narrowly, which the
@@ -42,9 +51,13 @@ set settings(margin,place)        90
 set settings(margin,cts)          30
 set settings(margin,grt)          5
 
+# The routed repair pads only the ends that miss its margin; by default it
+# also keeps slack in hand at ends that meet it.
+set settings(hold_options,eco)    -hold_missed_only
+
 # ---------------------------------------------------------------- routed repair
-# Hold is kept 15 ps above zero: paths into a partition read up to about
-# 14 ps worse in the flat timing of the whole pipe than against the
-# partition's timing view.
+# Hold is kept 10 ps above zero: the largest shift from the routed repair's
+# reading to sign-off's over the 1,000 worst hold ends (Layout flow,
+# section 5.2).
 set settings(eco_setup_margin)    10
-set settings(eco_hold_margin)     15
+set settings(eco_hold_margin)     10

@@ -12,9 +12,10 @@ SIGNOFF      ?= signoff
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 
-# The hand-off views are release 1.1's: the ECO'd partition, and the top
-# with it. Release 1.0's come from HANDOFF_LAYOUT=$(BUILD)/flow.
-HANDOFF_LAYOUT ?= $(BUILD)/eco
+# The hand-off views are release 1.2's: the ECO'd partition of release 1.1
+# and the top built with it.
+HANDOFF_PORT_LAYOUT ?= $(BUILD)/eco/eqi_port
+HANDOFF_TOP_LAYOUT  ?= $(BUILD)/flow/eqi_top
 
 include tools/tools.mk
 include flow/flow.mk
@@ -89,7 +90,7 @@ CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
 CI_STEPS          ?= signoff-port flow-port flow-top signoff-top layout-port equiv early-port \
                      layout-top early-top floorplan-port floorplan-top selftest-sources selftest-layout \
-                     signoff-port-eco signoff-top-eco eco-enables
+                     signoff-port-eco eco-enables
 
 include ci.mk
 
@@ -117,20 +118,17 @@ ci-signoff-port:
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-port,$(CI_DIR)/signoff-port.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
-# The top's configuration reads the bump points that its power grid stage writes.
-ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb
+# The top's configuration reads the bump points that its power grid stage
+# writes, and the sources of release 1.1 from the patched copy.
+ci-signoff-top: $(ECO_TREE)/applied.txt $(FLOW_DIR)/eqi_top/2_pdn.odb
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
-# Release 1.1: the same checks on the patched sources
-.PHONY: ci-signoff-port-eco ci-signoff-top-eco
+# Release 1.1's partition: the same checks on the patched sources
+.PHONY: ci-signoff-port-eco
 ci-signoff-port-eco: $(ECO_TREE)/applied.txt
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_port_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-port-eco,$(CI_DIR)/signoff-port-eco.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
-
-ci-signoff-top-eco: $(ECO_TREE)/applied.txt $(FLOW_DIR)/eqi_top/2_pdn.odb
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_top_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
-	  --out $(CI_DIR)/signoff-top-eco,$(CI_DIR)/signoff-top-eco.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
 # The enable check of the patched partition, and its two mutant cases
 .PHONY: ci-eco-enables
@@ -138,7 +136,8 @@ ci-eco-enables: $(ECO_TREE)/applied.txt
 	@$(MAKE) --no-print-directory eco-enables eco-selftest
 
 # ---------------------------------------------------------------- layout of both levels
-# The top places the partition by views of the routed partition.
+# The top places the partition by views of the routed partition after its
+# ECO, so the top's flow step routes the partition and applies the ECO first.
 .PHONY: ci-flow-port ci-flow-top ci-layout-port ci-layout-top ci-equiv
 ci-flow-port: eqi_port-gpl eco-tree
 
@@ -193,14 +192,15 @@ ci-selftest-layout:
 # Both levels to GDS, whole runs of both, one at a time, then the project's
 # own scripts. Only SIGNOFF PASS counts for a level.
 
-SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top \
-                 xcheck flat-timing layout-figures slvt-share correlation stage-gates selftest-routed ir-map \
-                 eqi_port_eco eqi_top_eco $(ECO_CHECKS)
+# Release 1.2: release 1.0's partition, which the ECO of release 1.1 starts
+# from, the ECO'd partition, and the top built with it. The scripts of the
+# pipe as released (flat timing, scan shift of the top) run in ECO_CHECKS.
+SIGNOFF_ITEMS := eqi_port eqi_port_eco eqi_top floorplan-port floorplan-top scan-shift-port \
+                 xcheck layout-figures hold-cells slvt-share correlation stage-gates selftest-routed ir-map \
+                 $(ECO_CHECKS)
 
-handoff: $(if $(filter $(BUILD)/eco,$(HANDOFF_LAYOUT)),eco)
+handoff: eco
 
-# Release 1.0 is rebuilt and signed off first; the ECO of release 1.1 then
-# starts from its routed partition.
 signoff: layout eqi_port-abstract eco
 	@passed=0; failed=0; \
 	for item in $(SIGNOFF_ITEMS); do \
@@ -211,14 +211,14 @@ signoff: layout eqi_port-abstract eco
 	[ $$failed -eq 0 ]
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_ITEMS))
-signoff-eqi_port signoff-eqi_top signoff-eqi_port_eco signoff-eqi_top_eco: signoff-%:
+signoff-eqi_port signoff-eqi_top signoff-eqi_port_eco: signoff-%:
 	@$(call verdict,$(SIGNOFF) run signoff/$*.toml -j $(THREADS),$(BUILD)/signoff/$*.log,"SIGNOFF PASS"*)
 
 signoff-floorplan-port: ci-floorplan-port
 signoff-floorplan-top: ci-floorplan-top
 
 # The project's own scripts, on the routed levels and sign-off's results
-$(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures slvt-share correlation stage-gates ir-map): signoff-%: %
+$(addprefix signoff-,scan-shift-port xcheck layout-figures hold-cells slvt-share correlation stage-gates ir-map): signoff-%: %
 
 $(addprefix signoff-,$(ECO_CHECKS)): signoff-%: %
 

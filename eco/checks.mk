@@ -2,8 +2,10 @@
 # checks.mk
 # The project's own checks on the pipe with the ECO'd partition
 # ============================================================================
-# The same scripts as for release 1.0, on the ECO'd partition, the top's
-# release 1.0 layout and their sign-off results (build/signoff/*_eco).
+# The same scripts as for release 1.0, on the pipe as released: the ECO'd
+# partition (sign-off results in build/signoff/eqi_port_eco) and the top of
+# release 1.2 (build/signoff/eqi_top). The top's layout figures are those of
+# make layout-figures.
 
 ECO_OWN    := $(OWN_DIR)/eco
 ECO_CHECKS := eco-scan-shift eco-xcheck eco-flat-timing eco-layout-figures eco-slvt-share eco-correlation \
@@ -33,22 +35,14 @@ eco-xcheck: $(ECO_TREE)/applied.txt
 
 # ---------------------------------------------------------------- flat timing of the pipe
 eco-flat-timing:
-	@$(call quiet_run,$(call flat_timing,FLAT_OUT=$(ECO_OWN)/flat FLAT_TOP=$(SIGNOFF_OUT)/eqi_top_eco \
+	@$(call quiet_run,$(call flat_timing,FLAT_OUT=$(ECO_OWN)/flat FLAT_TOP=$(SIGNOFF_OUT)/eqi_top \
 	  FLAT_PORT=$(SIGNOFF_OUT)/eqi_port_eco),$(ECO_OWN)/flat.log)
 
 # ---------------------------------------------------------------- layout figures
 eco-layout-figures:
-	@status=0; \
-	echo "---- eqi_port"; \
-	( $(call quiet_run,env $(eqi_port_ENV) FLOW_INPUT=$(ECO_PORT)/final.odb FLOW_OUTPUT=$(ECO_OWN)/figures/eqi_port \
-	  FIGURES_PARASITICS=$(SIGNOFF_OUT)/eqi_port_eco/parasitics/SS.spef $(PNR) scripts/layout_figures.tcl,$(ECO_OWN)/figures/eqi_port.log) ) \
-	  || status=1; \
-	echo "---- eqi_top"; \
-	( $(call quiet_run,env $(eqi_top_ENV) FLOW_BLOCK_VIEWS=$(ECO_VIEWS)/eqi_port FLOW_INPUT=$(ECO_TOP)/final.odb \
-	  FLOW_OUTPUT=$(ECO_OWN)/figures/eqi_top FIGURES_PARASITICS=$(SIGNOFF_OUT)/eqi_top_eco/parasitics/SS.spef \
-	  $(PNR) scripts/layout_figures.tcl,$(ECO_OWN)/figures/eqi_top.log) ) \
-	  || status=1; \
-	exit $$status
+	@echo "---- eqi_port"; \
+	$(call quiet_run,env $(eqi_port_ENV) FLOW_INPUT=$(ECO_PORT)/final.odb FLOW_OUTPUT=$(ECO_OWN)/figures/eqi_port \
+	  FIGURES_PARASITICS=$(SIGNOFF_OUT)/eqi_port_eco/parasitics/SS.spef $(PNR) scripts/layout_figures.tcl,$(ECO_OWN)/figures/eqi_port.log)
 
 # ---------------------------------------------------------------- SLVT share
 eco-slvt-share:

@@ -91,31 +91,15 @@ $(ECO_VIEW_FILES) &: $(ECO_PORT)/final.gds flow/abstract.tcl
 	done
 
 # ---------------------------------------------------------------- top with the ECO'd partition
-# The top's layout is release 1.0's; its GDS is merged again with the new
-# partition.
-ECO_TOP := $(ECO_DIR)/eqi_top
-
-# Its DEF carries a comment that names the release, and is otherwise
-# release 1.0's, line for line. The frozen check of sign-off refuses a start
-# that is the same file as the final layout, and the reader of the layout
-# takes no HISTORY statement.
-$(ECO_TOP)/final.gds: $(FLOW_DIR)/eqi_top/final.gds $(ECO_PORT)/final.gds $(ECO_VIEWS)/eqi_port.lef flow/gds.py
-	mkdir -p $(@D)
-	cp $(FLOW_DIR)/eqi_top/final.odb $(FLOW_DIR)/eqi_top/final.v $(FLOW_DIR)/eqi_top/final.spef $(@D)/
-	sed '/^DESIGN /a # release 1.1: the partition eqi_port after its ECO, the top layout of release 1.0' \
-	  $(FLOW_DIR)/eqi_top/final.def > $(@D)/final.def
-	[ $$(diff $(FLOW_DIR)/eqi_top/final.def $(@D)/final.def | grep -c '^[<>]') -eq 1 ]
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(@D)/final.def --top eqi_top --lyt $(TECH_LYT) \
-	  --lef $(call tech_value,TECH_LEF_FILES) $(call tech_value,TECH_MACRO_LEF) $(ECO_VIEWS)/eqi_port.lef \
-	  --gds $(TECH_GDS) $(ECO_PORT)/final.gds \
-	  --allow-empty 'fakeregfile_.*' --out $@.new > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
-	mv $@.new $@
+# Since release 1.2 the top is built by its own flow with the ECO'd
+# partition's views (flow/flow.mk).
+ECO_TOP := $(FLOW_DIR)/eqi_top
 
 .PHONY: eco-cone eco-port eco-views eco-top eco
 eco-cone:  $(ECO_PORT)/cone.tcl
 eco-port:  $(ECO_PORT)/final.gds
 eco-views: $(ECO_VIEWS)/eqi_port.lef
-eco-top:   $(ECO_TOP)/final.gds
+eco-top:   eqi_top-final
 eco:       eco-views eco-top
 
 # ---------------------------------------------------------------- timing of the routed partition

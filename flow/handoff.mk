@@ -5,6 +5,8 @@
 
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_LAYOUT  ?= $(FLOW_DIR)
+HANDOFF_PORT_LAYOUT ?= $(HANDOFF_LAYOUT)/eqi_port
+HANDOFF_TOP_LAYOUT  ?= $(HANDOFF_LAYOUT)/eqi_top
 HANDOFF_CHECKS  ?= $(HANDOFF_DIR)/checks
 HANDOFF_MODES   ?= func shift
 HANDOFF_CORNERS ?= ss tt ff
@@ -26,24 +28,24 @@ handoff-views:
 	mkdir -p $(HANDOFF_PORT) $(HANDOFF_TOP) $(HANDOFF_CHECKS)
 
 # ---------------------------------------------------------------- partition
-	cp $(HANDOFF_LAYOUT)/eqi_port/final.gds  $(HANDOFF_PORT)/eqi_port.gds
-	cp $(HANDOFF_LAYOUT)/eqi_port/final.v    $(HANDOFF_PORT)/eqi_port.v
-	cp $(HANDOFF_LAYOUT)/eqi_port/final.spef $(HANDOFF_PORT)/eqi_port.spef
-	cp $(HANDOFF_LAYOUT)/eqi_port/abstract/eqi_port.lef $(HANDOFF_PORT)/
+	cp $(HANDOFF_PORT_LAYOUT)/final.gds  $(HANDOFF_PORT)/eqi_port.gds
+	cp $(HANDOFF_PORT_LAYOUT)/final.v    $(HANDOFF_PORT)/eqi_port.v
+	cp $(HANDOFF_PORT_LAYOUT)/final.spef $(HANDOFF_PORT)/eqi_port.spef
+	cp $(HANDOFF_PORT_LAYOUT)/abstract/eqi_port.lef $(HANDOFF_PORT)/
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_LAYOUT)/eqi_port/abstract/eqi_port_$$corner.lib $(HANDOFF_PORT)/ || exit 1; \
+	  cp $(HANDOFF_PORT_LAYOUT)/abstract/eqi_port_$$corner.lib $(HANDOFF_PORT)/ || exit 1; \
 	done
 
 # ---------------------------------------------------------------- top
-	cp $(HANDOFF_LAYOUT)/eqi_top/final.gds  $(HANDOFF_TOP)/eqi_top.gds
-	cp $(HANDOFF_LAYOUT)/eqi_top/final.v    $(HANDOFF_TOP)/eqi_top.v
-	cp $(HANDOFF_LAYOUT)/eqi_port/final.v   $(HANDOFF_TOP)/eqi_port.v
-	cp $(HANDOFF_LAYOUT)/eqi_top/final.spef $(HANDOFF_TOP)/eqi_top.spef
+	cp $(HANDOFF_TOP_LAYOUT)/final.gds  $(HANDOFF_TOP)/eqi_top.gds
+	cp $(HANDOFF_TOP_LAYOUT)/final.v    $(HANDOFF_TOP)/eqi_top.v
+	cp $(HANDOFF_PORT_LAYOUT)/final.v   $(HANDOFF_TOP)/eqi_port.v
+	cp $(HANDOFF_TOP_LAYOUT)/final.spef $(HANDOFF_TOP)/eqi_top.spef
 
 	for corner in $(HANDOFF_CORNERS); do \
 	  env $(eqi_top_ENV) FLOW_CORNERS=$$corner FLOW_CLOCKS_BUILT=1 SDC_FOR_VIEWS=1 \
 	    FLOW_BLOCK_VIEWS=$(HANDOFF_PORT)/eqi_port \
-	    FLOW_INPUT=$(HANDOFF_LAYOUT)/eqi_top/final.odb FLOW_OUTPUT=$(HANDOFF_CHECKS)/eqi_top_views \
+	    FLOW_INPUT=$(HANDOFF_TOP_LAYOUT)/final.odb FLOW_OUTPUT=$(HANDOFF_CHECKS)/eqi_top_views \
 	    FLOW_VIEWS=$(HANDOFF_TOP) $(PNR) flow/top_views.tcl > $(HANDOFF_CHECKS)/views_eqi_top_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_CHECKS)/views_eqi_top_$$corner.log; exit 1; }; \
 	  grep '^M7:' $(HANDOFF_CHECKS)/views_eqi_top_$$corner.log; \
@@ -57,7 +59,8 @@ handoff-views:
 	      log=$(HANDOFF_CHECKS)/sdc_$${level}_$${mode}_$$corner.log; \
 	      env TECH_TCL=$(TECH_DIR)/tech.tcl THREADS=$(THREADS) SIGNOFF_MODE=$$mode HANDOFF_LEVEL=$$level \
 	        HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_CONSTRAINTS=constraints/$$level.sdc \
-	        HANDOFF_DB=$(HANDOFF_LAYOUT)/$$level/final.odb HANDOFF_SPEF=$(HANDOFF_DIR)/$$level/$$level.spef \
+	        HANDOFF_DB=$$( [ $$level = eqi_top ] && echo $(HANDOFF_TOP_LAYOUT) || echo $(HANDOFF_PORT_LAYOUT) )/final.odb \
+	        HANDOFF_SPEF=$(HANDOFF_DIR)/$$level/$$level.spef \
 	        $$( [ $$level = eqi_top ] && echo HANDOFF_BLOCK_VIEWS=$(HANDOFF_PORT)/eqi_port ) \
 	        HANDOFF_OUT=$(HANDOFF_DIR)/$$level/$${level}_$${mode}_$$corner.sdc \
 	        $(PNR) scripts/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \

@@ -164,7 +164,7 @@ $$($(1)_DIR)/8_drt.odb: $$($(1)_DIR)/8_drt.hash
 
 # ---------------------------------------------------------------- routed repair
 $$($(1)_DIR)/9_eco.hash: $$($(1)_DIR)/8_drt.odb flow/eco.tcl flow/join_strips.tcl $$($(1)_COMMON) FORCE
-	$$(call hash,$$(filter-out FORCE,$$^))
+	$$(call hash,$$(filter-out FORCE,$$^),$$($(1)_ECO_SESSIONS))
 
 # $(1)_ECO_SESSIONS lists the corners of each session in turn (ss+ff: both
 # in one session). The last session writes 9_eco.

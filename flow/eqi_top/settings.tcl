@@ -29,8 +29,8 @@ set settings(cts_max_skew)        40
 set settings(cts_cluster_size)    24
 set settings(cts_ndr)             root_only
 # The input-port registers are reached this much before the balanced tree,
-# in ps at SS, so that a minimum input delay of zero from the mean arrival
-# meets their hold without delay cells (Design Plan, section 4.1).
+# in ps at SS, to shorten the hold delay that a minimum input delay of zero
+# from the mean arrival asks of them (Design Plan, section 4.1).
 set settings(early_latency)       75
 set settings(repair_setup_margin) 20
 # Before routing, hold is repaired only where it fails: a margin just
@@ -56,8 +56,8 @@ set settings(margin,grt)          5
 set settings(hold_options,eco)    -hold_missed_only
 
 # ---------------------------------------------------------------- routed repair
-# Hold is kept 10 ps above zero: the largest shift from the routed repair's
-# reading to sign-off's over the 1,000 worst hold ends (Layout flow,
-# section 5.2).
+# Hold is kept 11 ps above zero: the largest shift from the routed repair's
+# reading to sign-off's over the 1,000 worst hold ends, rounded up (Layout
+# flow, section 5.2).
 set settings(eco_setup_margin)    10
-set settings(eco_hold_margin)     10
+set settings(eco_hold_margin)     11

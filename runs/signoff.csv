@@ -29,31 +29,16 @@ eqi_port_eco,timed_endpoints,15896
 eqi_port_eco,wire_length_um,140040
 eqi_top,bench_desc_rate_mdps,850.3
 eqi_top,bench_latency_cycles,7
-eqi_top,cell_area_um2,2477.52
+eqi_top,cell_area_um2,2300.24
 eqi_top,core_area_um2,110355
 eqi_top,die_area_um2,111883
 eqi_top,excepted_endpoints,532
 eqi_top,exceptions,10
-eqi_top,hold_slack_ns,0.015437
+eqi_top,hold_slack_ns,0.0077
 eqi_top,max_delays_ns,7.276
 eqi_top,period_ns,1.176
 eqi_top,power_mw,462.191
-eqi_top,setup_slack_ns,0.182558
+eqi_top,setup_slack_ns,0.149195
 eqi_top,synth_cells,7663
 eqi_top,timed_endpoints,16906
-eqi_top,wire_length_um,322466
-eqi_top_eco,bench_desc_rate_mdps,850.3
-eqi_top_eco,bench_latency_cycles,7
-eqi_top_eco,cell_area_um2,2477.52
-eqi_top_eco,core_area_um2,110355
-eqi_top_eco,die_area_um2,111883
-eqi_top_eco,excepted_endpoints,532
-eqi_top_eco,exceptions,10
-eqi_top_eco,hold_slack_ns,0.015437
-eqi_top_eco,max_delays_ns,7.276
-eqi_top_eco,period_ns,1.176
-eqi_top_eco,power_mw,462.194
-eqi_top_eco,setup_slack_ns,0.182537
-eqi_top_eco,synth_cells,7663
-eqi_top_eco,timed_endpoints,16906
-eqi_top_eco,wire_length_um,322466
+eqi_top,wire_length_um,323700

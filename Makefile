@@ -73,7 +73,7 @@ endef
 # $(call floorplan_check,level,placed DEF,start DEF,layout scripts)
 floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level $(1) \
                   --tech $(TECH_DIR)/tech.mk --limits signoff/$(1).limits.toml --flow $(4) --placed $(2) \
-                  $(if $(filter eqi_port,$(1)),--start $(3),--lef $(PORT_VIEWS)/eqi_port.lef)
+                  $(if $(filter eqi_port,$(1)),--start $(3),--lef $(TOP_PORT_VIEWS)/eqi_port.lef)
 
 # ============================================================================
 # Continuous integration
@@ -138,10 +138,11 @@ ci-eco-enables: $(ECO_TREE)/applied.txt
 # ---------------------------------------------------------------- layout of both levels
 # The top places the partition by views of the routed partition after its
 # ECO, so the top's flow step routes the partition and applies the ECO first.
+# It also writes release 1.0's partition views, which self-test cases read.
 .PHONY: ci-flow-port ci-flow-top ci-layout-port ci-layout-top ci-equiv
 ci-flow-port: eqi_port-gpl eco-tree
 
-ci-flow-top: eqi_top-dpl
+ci-flow-top: eqi_top-dpl eqi_port-abstract
 
 ci-layout-port: eqi_port-gpl
 	@$(call layout_checks,eqi_port)

@@ -10,7 +10,7 @@ OWN_CHECKS  := flat-timing layout-figures slvt-share correlation stage-gates
 
 # Inputs of the placed views. Their flow stages run again when stale, and an
 # empty list takes the databases as they are.
-OWN_PLACED_INPUTS ?= $(FLOW_DIR)/%/5_dpl.odb $(PORT_VIEWS)/eqi_port.lef
+OWN_PLACED_INPUTS ?= $(FLOW_DIR)/%/5_dpl.odb $(TOP_PORT_VIEWS)/eqi_port.lef
 
 .PHONY: own-checks own-checks-placed placed-views $(OWN_CHECKS) $(addsuffix -placed,flat-timing layout-figures slvt-share)
 
@@ -95,7 +95,7 @@ layout-figures-placed:
 # SLVT share
 # ============================================================================
 
-slvt_share = $(PYTHON) scripts/slvt_share.py --tech $(TECH_DIR)/tech.mk --lef $(PORT_VIEWS)/eqi_port.lef \
+slvt_share = $(PYTHON) scripts/slvt_share.py --tech $(TECH_DIR)/tech.mk --lef $(TOP_PORT_VIEWS)/eqi_port.lef \
              $(foreach level,$(OWN_LEVELS),--def $(level)=$(FLOW_DIR)/$(level)/$(1).def)
 
 slvt-share:

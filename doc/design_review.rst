@@ -191,3 +191,49 @@ E8    A test that lowers ``IDLE_CYCLES``     moderate  Found while the tests of 
       value counts
 ====  =====================================  ========  ==========================================  ==========================================
 
+
+5. Review of release 1.2
+========================
+
+The changed clock structure and hold plan of the top (Design Plan, sections
+4.1 and 4.3, and Layout flow, section 5.2), with the trial figures of run
+r08, were read against the requirements in a review kept apart from their
+writing. Cases worked through: a scan path between an early and a balanced
+register in both modes, a partition input pin at FF fed from an early
+register, the management stream's registers and crossings, and shift mode.
+The table below lists the faults shown.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix                                         Covered by
+====  =====================================  ========  ==========================================  ==========================================
+H1    The clock-tree and global-route        moderate  None in release 1.2: the cells only move    ``make hold-cells`` of run r08 (711 of
+      stages still read both corners in                between stages, and the routed repair       1,196 input-port cells at the routed
+      one session, so an input end that                reads one corner a session and catches      repair). Open for a later release
+      misses by 10 ps at FF reads about                them. Section 4.1 gives this reading as
+      +0.5 ps there and is left to the                 the reason the routed repair adds most
+      routed repair                                    input cells
+H2    The routed margin of 10 ps lay 0.4 ps  minor     The margin is 11 ps, the largest shift      Sign-off hold of run r08
+      under the largest measured shift                 rounded up (Layout flow, section 5.2)
+      (10.4 ps), so an end repaired to
+      exactly 10 ps could read -0.4 ps
+H3    The margin was derived at FF alone,    minor     Section 5.2 gives the shift at SS alone     Sign-off hold at SS and flat timing of
+      although hold is signed off at SS                too. At SS the input-port ends read up to   run r08
+      too and the flat timing at partition             21.6 ps better in the repair than in
+      pins was the old margin's reason                 sign-off, and their sign-off slack is
+                                                       27 ps or more
+H4    A settings comment said the offset     minor     The comment and section 4.1 now say that    None (text)
+      lets the input registers meet hold               most input registers still take one cell
+      without delay cells, against 1,196               at FF
+      cells before 944 registers
+H5    The port-window headroom at 75 ps      minor     Section 4.1 gives sign-off's port skew of   ``clocks`` of run r08
+      rested on the flow's reading, while              the release layout at SS, TT and FF
+      the 90 ps figure was sign-off's
+H6    The tree table of section 4.1 still    minor     The table gives the release 1.2 tree        Layout figures of run r08
+      gave release 1.0's arrivals and a
+      20 ps register spread
+H7    A change of the routed repair's        minor     The sessions are a word of the stage's      Rebuild of the dev tree after the change
+      corner sessions left the stage's                 input hash
+      hash, and so its database, unchanged
+H8    Section 5.2 cited a run record that    minor     Run r08's record is written with the        Run r08 record
+      did not exist yet                                release run
+====  =====================================  ========  ==========================================  ==========================================

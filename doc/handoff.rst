@@ -19,10 +19,10 @@ levels into ``build/handoff/LEVEL/`` and checks them. ``files.sha256`` beside
 the two folders holds a checksum of every file.
 
 Every view is made from the routed database of its level, its netlist and
-its extraction. The views are those of release 1.1: the partition after the
-ECO of release 1.1 (Release 1.1 ECO), and the top, whose own layout is
-release 1.0's, with that partition. ``make handoff HANDOFF_LAYOUT=build/flow``
-writes release 1.0's views instead. The figures in this document are those of
+its extraction. The views are those of release 1.2: the partition after the
+ECO of release 1.1 (Release 1.1 ECO), and the top of release 1.2, built with
+that partition. The views of releases 1.0 and 1.1 are made by ``make
+handoff`` from their own commits. The figures in this document are those of
 the release run, in which ``make signoff`` and then ``make handoff`` ran from
 a clean checkout of the commit below.
 
@@ -31,11 +31,11 @@ The release fields are listed below.
 =================  ==========================================================
 Field              Value
 =================  ==========================================================
-Release            1.1 (release 1.0: run r06, commit 4906605)
-Release run        r07
-Commit             ac409f3
+Release            1.2 (1.1: run r07, commit ac409f3; 1.0: run r06, commit 4906605)
+Release run        r08
+Commit             16f6cf7
 Hand-off checks    PASS, views and timing (section 5)
-Sign-off           ``eqi_port_eco`` SIGNOFF PASS, ``eqi_top_eco`` SIGNOFF PASS
+Sign-off           ``eqi_port_eco`` SIGNOFF PASS, ``eqi_top`` SIGNOFF PASS
 =================  ==========================================================
 
 2. Views
@@ -122,7 +122,7 @@ analysis, exceptions, drive and load) is copied as read.
 
 Because the arrivals differ between corners, each corner has files of its
 own. The reference registers of a corner are the same in both modes. They
-are listed below with their arrivals in run r07.
+are listed below with their arrivals in run r08.
 
 =========  ======  ======================================================  ==========  ==========
 Level      Corner  Reference register (clock pin)                          Early (ps)  Late (ps)
@@ -130,18 +130,23 @@ Level      Corner  Reference register (clock pin)                          Early
 eqi_port   SS      ``u_hh_table.epoch_seen[210]$_SDFFE_PP0P_``             159.604     191.795
 eqi_port   TT      ``u_hh_table.epoch_seen[60]$_SDFFE_PP0P_``              116.192     137.936
 eqi_port   FF      ``rd_data[40]$_DFF_P_``                                 91.050      110.189
-eqi_top    SS      ``g_port[3].u_out_regs.desc_out_data[16]$_DFF_P_``      360.525     420.229
-eqi_top    SS      ``u_mgmt_rx.hdr_addr[3]$_DFF_P_``                       99.563      118.631
-eqi_top    TT      ``g_port[4].u_out_regs.desc_out_data[101]$_DFF_P_``     274.936     317.998
-eqi_top    TT      ``u_req_fifo.g_word[0].word_q[4]$_DFF_P_``              72.426      85.968
-eqi_top    FF      ``g_port[3].u_out_regs.desc_out_data[21]$_DFF_P_``      225.612     260.661
-eqi_top    FF      ``u_mgmt_tx.read_data[14]$_DFF_P_``                     57.046      68.441
+eqi_top    SS      ``g_port[7].u_in_regs.port_desc_data[95]$_DFF_P_``      412.846     471.507
+eqi_top    SS      ``u_mgmt_tx.read_data[2]$_DFF_P_``                      113.731     136.797
+eqi_top    TT      ``g_port[7].u_in_regs.port_desc_data[41]$_DFF_P_``      316.594     361.083
+eqi_top    TT      ``u_req_fifo.g_word[0].word_q[28]$_DFF_P_``             81.571      97.406
+eqi_top    FF      ``g_port[3].u_out_regs.desc_out_data[49]$_DFF_P_``      261.945     299.763
+eqi_top    FF      ``u_mgmt_rx.beat_data[26]$_DFF_P_``                     64.707      75.550
 =========  ======  ======================================================  ==========  ==========
 
 At the top the first register of each corner is on ``core_clk`` and the
 second on ``mgmt_clk``. The largest reconvergence credit is 8.6 ps in the
-partition and 59.7 ps at the top, both at SS. The head of each file repeats
-its own figures.
+partition at SS and FF and 37.8 ps at the top at FF. The head of each file
+repeats its own figures. Since release 1.2 the top's input-port registers
+are clocked ahead of its other registers, and the register nearest the mean
+arrival can fall in either group: at SS and TT the router takes one of
+port 7's input registers, which the tree left late, and at FF an output
+register. Sign-off chooses its own (``g_port[4].u_in_regs.port_desc_valid``
+at FF in run r08, 1.9 ps later than the one above).
 
 3.2 Other contents
 ------------------
@@ -160,7 +165,7 @@ each in a session of its own. The top is timed with the partitions as their
 timing views. The hand-off session fails if its file sources anything or
 defines the helper. The check compares the worst setup and hold slack, the
 total negative slack and each port's worst setup and hold slack, and fails
-on any difference over 1 ps or on any missing input. The results of run r07
+on any difference over 1 ps or on any missing input. The results of run r08
 are listed below, with the worst slacks, which were equal on both sides.
 
 ================  ======  ==========  =========  ===============
@@ -172,20 +177,20 @@ eqi_port, func    FF      +267.741    +15.517    0.000
 eqi_port, shift   SS      +5405.102   +39.741    0.001
 eqi_port, shift   TT      +5581.988   +25.064    0.000
 eqi_port, shift   FF      +5668.788   +15.517    0.001
-eqi_top, func     SS      +185.296    +47.175    0.000
-eqi_top, func     TT      +368.118    +29.317    0.000
-eqi_top, func     FF      +423.801    +16.586    0.000
-eqi_top, shift    SS      +841.083    +47.175    0.001
-eqi_top, shift    TT      +953.519    +29.317    0.001
-eqi_top, shift    FF      +964.551    +16.586    0.001
+eqi_top, func     SS      +141.404    +32.402    0.000
+eqi_top, func     TT      +336.158    +18.676    0.000
+eqi_top, func     FF      +405.972    +10.433    0.000
+eqi_top, shift    SS      +838.455    +32.402    0.001
+eqi_top, shift    TT      +946.179    +18.676    0.001
+eqi_top, shift    FF      +959.173    +10.433    0.001
 ================  ======  ==========  =========  ===============
 
 No port slack differed by more than 0.001 ps, over 744 port slacks of the
 partition and 4,502 of the top. These slacks are timed on the router's own
 extraction (``final.spef``), so they differ from those of sign-off, which
 extracts the layout itself (+38.4 ps setup at SS in the partition and
-+182.5 ps at the top in run r07). The top's slacks in this table equal run
-r06's to the picosecond.
++149.2 ps at the top in run r08). The partition's slacks in this table equal
+run r07's to the picosecond.
 
 4. Abstracts and timing views
 =============================
@@ -195,7 +200,7 @@ r06's to the picosecond.
 
 The partition's abstract has its supply pins on M6 and is closed on M1 to M6
 over its whole outline. Each M6 strap is written as segments of about
-1.92 um, 918 shapes of VDD and 969 of VSS in run r07, so that the top's drop
+1.92 um, 918 shapes of VDD and 969 of VSS in runs r07 and r08, so that the top's drop
 analysis draws the partition's current along the strap. The metal is that of
 whole straps. The top's abstract has its supply pins on M9, 75 straps for
 each of VDD and VSS, and is closed over the whole die on every layer it uses
@@ -208,8 +213,8 @@ by the track's width and the layer's spacing either side. The chip must place
 the block at an x that is a multiple of 0.192 um, so that its own M7 tracks
 fall on these. In run r06 all 45,400 M7 shapes of the routed top (wires,
 vias, straps and via arrays) lay inside the top's share, so no chip track is
-blocked. Release 1.1 keeps the top's layout, and the check of run r07 found
-none of the 2,463 chip tracks blocked.
+blocked. In run r08 the 45,554 M7 shapes of the top of release 1.2 left none
+of the 2,463 chip tracks blocked.
 
 4.2 Timing views
 ----------------
@@ -222,8 +227,8 @@ given with ``-to`` or ``-through``, which makes them tighter where such an
 exception applies (the func-mode false path to ``scan_out``).
 
 Each clock pin carries its insertion delay as a pair of clock-tree-path arcs,
-early and late. The delays at the smallest input slew in run r07 are listed
-below.
+early and late. The delays at the smallest input slew in run r08 are listed
+below. The top's early arc is that of its early input-port registers.
 
 =========  ======  ============  ==========  ==========
 Level      Corner  Clock         Early (ps)  Late (ps)
@@ -231,12 +236,12 @@ Level      Corner  Clock         Early (ps)  Late (ps)
 eqi_port   SS      ``core_clk``  130.93      161.12
 eqi_port   TT      ``core_clk``  97.87       123.49
 eqi_port   FF      ``core_clk``  79.37       102.34
-eqi_top    SS      ``core_clk``  351.80      411.54
-eqi_top    SS      ``mgmt_clk``  91.57       104.93
-eqi_top    TT      ``core_clk``  268.00      321.20
-eqi_top    TT      ``mgmt_clk``  66.30       76.90
-eqi_top    FF      ``core_clk``  219.74      269.34
-eqi_top    FF      ``mgmt_clk``  52.25       62.05
+eqi_top    SS      ``core_clk``  368.97      490.37
+eqi_top    SS      ``mgmt_clk``  89.17       100.71
+eqi_top    TT      ``core_clk``  283.79      381.03
+eqi_top    TT      ``mgmt_clk``  65.40       75.06
+eqi_top    FF      ``core_clk``  233.91      318.61
+eqi_top    FF      ``mgmt_clk``  52.04       61.66
 =========  ======  ============  ==========  ==========
 
 5. Checks
@@ -252,7 +257,7 @@ arc. At the top it also fails on any chip track that an M7 obstruction
 reaches. ``make handoff-views handoff-check HANDOFF_LAYOUT=DIR
 HANDOFF_DIR=DIR`` repeats both from a saved copy of the routed levels.
 
-In run r07 all 22 rules of the read-back passed, and all 12 timing sessions
+In run r08 all 22 rules of the read-back passed, and all 12 timing sessions
 agreed within 1 ps, so ``make handoff`` ended with exit 0.
 
 Each check is seen to fail on a spoiled input in the self-test cases listed
@@ -284,9 +289,9 @@ is why the comparison covers every port.
   (top) more slack than with the hand-off files, while the worst setup and
   hold slacks agreed within 0.4 ps. The hand-off files follow the router's
   reading, in which the receiving register is clocked early for setup. This
-  comparison was not repeated on runs r06 and r07.
+  comparison was not repeated on runs r06 to r08.
 - On the same trial layout the func SS files of both levels were read by
-  OpenROAD's timer without an error or a warning. The files of runs r06 and
-  r07 were read only by the router, and no file has been read by the chip's own tools.
+  OpenROAD's timer without an error or a warning. The files of runs r06 to
+  r08 were read only by the router, and no file has been read by the chip's own tools.
 - The top's timing views and constraints rest on the partition's timing views,
   and so on the register file's typical-only model.

@@ -19,7 +19,7 @@ stream, both clocks and both resets use the west edge, and the scan ports the
 east edge.
 
 The signal pins are listed below by edge. Positions are those of run r06
-(commit 4906605), counted from the block's origin.
+(commit 4906605), the same in run r08, counted from the block's origin.
 
 =====  =====  =====  ===============================================  ==================
 Edge   Layer  Pins   Ports                                            Span (um)
@@ -49,8 +49,8 @@ One third of the M7 tracks over the whole block is reserved for the chip's
 own buses. These are the vertical tracks at x = 0.144 + 0.192k um from the
 block's origin. The block's M7 track grid leaves them out, so it keeps two of
 every three tracks for itself. ``make handoff`` checks every layout for a
-wire, strap or via of the block on a chip track. In run r06 none of the
-block's 45,400 M7 shapes reached one, and all 2,463 chip tracks are open in
+wire, strap or via of the block on a chip track. In run r08 none of the
+block's 45,554 M7 shapes reached one, and all 2,463 chip tracks are open in
 its abstract (Hand-off Views, section 4.1).
 
 2. Resets
@@ -122,18 +122,21 @@ Clock         Function   Shift       Setup uncertainty  Hold uncertainty
 ``mgmt_clk``  2.0 ns     10 ns       60 ps              8 ps
 ============  =========  ==========  =================  ================
 
-The insertion delay from each clock pin to the block's registers is listed
-below. It is the mean arrival at the registers, as measured by the whole
-sign-off of run r06. The partition's own clock pin is driven early by its
-insertion delay (173 ps at SS in the same run), so the top's registers and
-the partitions' registers see one arrival. In the flat timing of the pipe
-the two means lie 4.0 ps apart at SS.
+The insertion delay from each clock pin to the block's port registers is
+listed below. It is their mean arrival, as measured by the whole sign-off of
+run r08 (release 1.2). The partition's own clock pin is driven early by its
+insertion delay (173 ps at SS), so the top's registers and the partitions'
+registers see one arrival. Since release 1.2 the top's input-port registers
+are clocked about 60 ps at SS (30 ps at FF) ahead of its other registers,
+to spare hold cells (Design Plan, section 4.1), and the mean arrival at the
+top's registers lies 22.8 ps ahead of the partitions' in the flat timing of
+the pipe at SS.
 
 ============  ======  ======  ======
 Clock pin     SS      TT      FF
 ============  ======  ======  ======
-``core_clk``  394 ps  300 ps  247 ps
-``mgmt_clk``  109 ps  79 ps   62 ps
+``core_clk``  450 ps  345 ps  284 ps
+``mgmt_clk``  125 ps  89 ps   70 ps
 ============  ======  ======  ======
 
 The port budgets in the Design Plan, section 6, are the delays outside the
@@ -141,9 +144,11 @@ block, counted from the mean clock arrival at the block's port registers, that
 is the clock pin plus the insertion delay above. The chip's registers that
 face the block must therefore be balanced to that arrival. Every minimum delay
 is zero, so an input may change from the mean arrival on and an output changes
-no earlier than it. The port registers lie within 23.4 ps of their mean at SS
-and 31.3 ps at FF on ``core_clk``, and within 3.7 ps on ``mgmt_clk`` (run
-r06), each within 5% of its period. The management stream can be paused at any
+no earlier than it. The port registers lie within 58.1 ps of their mean at
+SS, 43.4 ps at TT and 38.8 ps at FF on ``core_clk``, and within 3.0 ps on
+``mgmt_clk`` (run r08), each within 5% of its period (58.8 ps on
+``core_clk``). The input-port registers lie ahead of the mean and the
+output-port registers behind it. The management stream can be paused at any
 beat by either side.
 
 5. Power
@@ -179,25 +184,25 @@ points on VDD and 408 on VSS in run r06). The chip's bump map must match
 this, or the drop must be analysed again on the chip's own map.
 
 The block's power and static drop are listed below. Every figure is that of
-the whole sign-off of run r06. The power is taken at TT (0.70 V) on the
+the whole sign-off of run r08. The power is taken at TT (0.70 V) on the
 sustained workload, with each partition drawing the power of its own
 sign-off at its M6 pins.
 
 ==========================  ================  ==================================
 Figure                      Value             Limit
 ==========================  ================  ==================================
-Power, whole block          462.2 mW          -
+Power, whole block          462.1 mW          -
 Current, whole block        660 mA            -
 Power, one partition        56.9 mW           -
-Static drop, top, VDD       0.65% (4.53 mV)   2.0%, the top's share
-Static drop, top, VSS       0.81% (5.65 mV)   2.0%, the top's share
+Static drop, top, VDD       0.70% (4.90 mV)   2.0%, the top's share
+Static drop, top, VSS       1.08% (7.58 mV)   2.0%, the top's share
 Static drop, partition      0.34% (2.35 mV)   0.5%, the partition's share
 ==========================  ================  ==================================
 
-The worst places of the top are clock buffers of its own, at (353.6,
-108.3) um on VDD and (463.7, 213.3) um on VSS. The drop maps of the same
-run put 2.4 mV (VDD) and 3.3 mV (VSS) of it in M9 between the bumps and
-those places, and almost all of the rest in the rails of the top's cells.
+The worst places of the top lie at the south-east corner of the die, in the
+bin from (460, 30) to (470, 40) um on both nets. The drop maps of the same
+run put 2.7 mV (VDD) and 3.3 mV (VSS) of it in M9 between the bumps and
+that place, and almost all of the rest in the rails of the top's cells.
 
 6. Scan
 =======
@@ -211,7 +216,7 @@ clocks run at 10 ns with ``scan_en`` held high, and the constraints allow
 
 The chains are listed below. Each flip-flop's scan output is QN, so a chain
 inverts once for each flip-flop and for each inverter on it. The polarity
-is that of the scan shift simulation of run r06 and can change with each
+is that of the scan shift simulation of run r08 and can change with each
 layout, so test patterns must take it from the hand-off netlist.
 
 ======================  ============  =====  =========  ================
@@ -219,12 +224,15 @@ Chains                  Clock         Flops  Polarity   Partition chains
 ======================  ============  =====  =========  ================
 8p + 0, 1, 3, 4, 6      ``core_clk``  411    inverting  k = 0, 1, 3, 4, 6
 8p + 2, 5, 7            ``core_clk``  412    true       k = 2, 5, 7
-64, 65, 67              ``core_clk``  544    true       -
-66, 68                  ``core_clk``  545    inverting  -
+64, 65                  ``core_clk``  472    true       -
+66                      ``core_clk``  592    true       -
+67, 68                  ``core_clk``  593    inverting  -
 69                      ``mgmt_clk``  276    true       -
 ======================  ============  =====  =========  ================
 
-A load or unload of the longest chains takes 545 shift cycles, and the 70
+Chains 64 and 65 hold the top's input-port registers alone, which the clock
+tree reaches early. A load or unload of the longest chains takes 593 shift
+cycles, and the 70
 chains hold 29,326 flip-flops. ``scan_en`` must be held low in function. The
 scan inputs are then ignored and ``scan_out`` carries no function, so the chip
 must not capture ``scan_out`` outside a shift. The block's function
@@ -256,15 +264,17 @@ The limits below are known at this revision.
 
 * The register file has a typical timing view only. Its delays are derated
   by 10%, and every figure through it is an estimate.
-* The worst hold slack at the top's input ports is +15.4 ps at FF (run r06),
-  from ``desc_in_data[240]`` to its input register in port 2. It rests on
-  every input changing no earlier than the mean clock arrival (section 4).
-  The flat timing of the pipe gives +14.9 ps at FF on scan paths inside the
-  partitions and +26.1 ps across a partition edge.
-* The top's clock tree reaches its clock gates up to 202 ps before its last
-  register, and its hold is met with 5,002 HB delay cells (run r06).
+* The worst hold slack at the top is +7.7 ps at FF (run r08), at the input
+  ports. It rests on every input changing no earlier than the mean clock
+  arrival (section 4), and on the register that the sign-off takes as that
+  mean's reference, which lies between the early input-port registers and
+  the others and can change with a small change of the layout. The flat
+  timing of the pipe gives +7.7 ps at FF at the same ends and +14.2 ps
+  across a partition edge.
+* The top's hold is met with 1,353 HB delay cells (run r08), 1,196 of them
+  before its input-port registers.
 * The sign-off DRC samples windows of the die (36 of 121 in the partition and
-  231 of 1,152 in the top in run r06). The sampled windows of r06 hold no
+  231 of 1,152 in the top in runs r06 and r08). The sampled windows hold no
   V4.S.1, V4.S.2 or V4.S.3 marker, which earlier layouts showed beside the
   partition's register files. The other windows are unchecked.
 * The kit has no antenna rules and no LVS deck, so antennas are unchecked and

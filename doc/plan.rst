@@ -216,8 +216,10 @@ wires; the flat arrivals are from the flat timing of the routed pipe).
 Tree                       Sinks           Figures
 =========================  ==============  ==========================================
 Partition ``core_clk``     3,300           latency 178-191 ps, skew 13 ps
-Top ``core_clk``           2,700 and 8     partition pins at 269-276 ps, top
+Top ``core_clk``, r06      2,700 and 8     partition pins at 269-276 ps, top
                                            registers at 447-465 ps
+Top ``core_clk``, r08      2,700 and 8     input-port registers at 386-445 ps,
+                                           other registers at 454-482 ps
 Top ``mgmt_clk``           240             latency 118-123 ps, skew 5 ps
 Flat ``core_clk``, r03     29,100          mean 435.9 ps at the top's registers,
                                            426.8 ps at the partitions', 9.1 ps apart
@@ -225,22 +227,63 @@ Flat ``core_clk``, r03     29,100          mean 435.9 ps at the top's registers,
 
 The builder reports a skew of about 180 ps for the top's tree, but that span
 is from the clock gates, which are reached early on purpose, to the last
-register. The registers themselves lie within 20 ps of each other.
+register. In release 1.0 the registers lay within 20 ps of each other. In
+release 1.2 the input-port registers lie about 60 ps ahead of the others at
+SS (below). The input-port group spreads over some 60 ps, because the
+builder gives the input registers of some ports (port 7's descriptor bits
+above all) less of the offset than the others.
 
-Hold at the top's input ports sets its count of hold buffers. An input's
-minimum delay of zero counts from the clock's mean arrival at the registers,
-about 450 ps at SS, and the 5% derates act on the whole of that latency at
-both ends, because the launch is timed from a reference register and shares
-no clock path with the capturing one in the timer's reading (the reports
-give 0.0 ps of common-path credit to a port timed from a reference register). An input register therefore needs its
-data path to exceed the hold time, the 8 ps of uncertainty and some 45 ps
-of derate spread. Its own path from the pin is about 28 ps and the scan
-flip-flop's hold time 11 to 13 ps at SS, so each of the 1,017 input-port
-registers needs 40 to 70 ps at SS and, as the 8 ps do not scale, 27 to 46 ps
-in SS terms at FF. That is one or two delay cells (HB1 to HB4) at the top. Clocking those registers earlier by
-design was tried at the clock-tree stage: at 60 ps early the misses moved
-onto the scan paths between them and the other registers and the input
-misses remained, so the tree stays balanced.
+Hold at the top's input ports sets its count of hold cells. An input's
+minimum delay of zero counts from the clock's mean arrival at the top's
+registers, and the 5% derates act on the whole latency at both ends,
+because the launch is timed from a reference register (the one nearest the
+mean) and shares no clock path with the capturing register in the timer's
+reading. With a balanced tree, about 390 ps at SS, an input register needs
+its data path to exceed the hold time (11 to 13 ps), the 8 ps of
+uncertainty and about 40 ps of derate spread. Its path from the pin is
+about 28 ps, so each of the 944 input-port registers of ``core_clk`` needs
+40 to 70 ps of delay at SS and 27 to 46 ps in SS terms at FF, one or two
+delay cells each.
+
+Since release 1.2 the tree reaches the input-port registers
+(``g_port[*].u_in_regs``) 75 ps ahead of the balanced tree at SS, built as
+skew by the tree builder from a latency of -75 ps given on their clock
+pins. Their chains (64 and 65, section 4.3) hold no other register, so no
+scan path runs from an early register to a balanced one except at a chain's
+scan output. The offset is bounded by the port-register rule of the
+sign-off: every register on a port path within 5% of the period (58.8 ps)
+of the port registers' mean, at every corner. With the input registers
+early and the output registers balanced, both groups sit about half the
+offset from that mean, so the offset can be at most about 90 ps at SS less
+the spread of each group. At 90 ps the input registers lay 70.6 ps from the
+mean at SS and the rule failed, and at 75 ps the worst lay 49.4 ps from it
+(flow's reading). On the layout of release 1.2 sign-off reads 58.1 ps at
+SS, 43.4 ps at TT and 38.8 ps at FF, so at SS the offset has only 0.7 ps of
+headroom (Run r08, section 5). The offset shrinks at
+FF with the cells' delays while the 8 ps of uncertainty does not, so at FF
+most input registers still need a delay cell. Most of these are added by the
+routed repair, because the clock-tree and global-route stages read both
+corners in one session and see the input ends at FF up to 17 ps better than
+sign-off does (see below).
+
+The table below gives the top's arrivals at the registers in release 1.2
+(flow's extraction of the routed top of run r08, mean of early and late
+arrival).
+
+=====================  ==========  ==========  ==========
+Registers              Corner      Range (ps)  Mean (ps)
+=====================  ==========  ==========  ==========
+Input-port, early      SS          386-445     402
+Others                 SS          454-482     463
+Input-port, early      FF          242-300     258
+Others                 FF          281-317     288
+=====================  ==========  ==========  ==========
+
+The mean that the port budgets count from lies between the two groups, and
+the reference register is the one nearest it. In a session that loads both
+corners the timer takes one reference register for both, while sign-off
+takes one at each corner, so the top's routed repair reads one corner a
+session (Layout flow, section 5.2).
 
 4.2 Resets
 ----------
@@ -258,7 +301,9 @@ The behaviour at the pins is given in the Interface Specification, section 6.
 Every flip-flop is a scan flip-flop. Chains are stitched by location after
 the first global placement, one clock domain a chain, with eight chains in
 each partition and six chains of the top's own (five on ``core_clk`` and one
-on ``mgmt_clk``). Clock gates are kit cells behind ``eqi_clock_gate``, with
+on ``mgmt_clk``). At the top the early input-port registers fill chains 64
+and 65 alone, cut into two bands by height, and the other ``core_clk``
+registers fill chains 66 to 68. Clock gates are kit cells behind ``eqi_clock_gate``, with
 the test enable tied to ``scan_en``. They gate register groups of eight bits
 or more that share an enable.
 

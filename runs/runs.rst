@@ -34,6 +34,9 @@ r07    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,
 r07    eqi_top   sign-off    +182.6     0         +15.4      0         0      2,477.5      r07_signoff
 r07    eqi_port  ECO 1.1     +38.4      0         +14.9      -         0      2,807.7      r07_signoff
 r07    eqi_top   ECO 1.1     +182.5     0         +15.4      -         0      2,477.5      r07_signoff
+r08    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,806.1      r08_release
+r08    eqi_port  ECO 1.1     +38.4      0         +14.9      -         0      2,807.7      r08_release
+r08    eqi_top   sign-off    +149.2     0         +7.7       0         0      2,300.2      r08_release
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not
@@ -48,3 +51,8 @@ The r07 rows are release 1.0 rebuilt and signed off again, and release 1.1:
 the ECO of the routed partition, with the top's layout unchanged. The ECO
 routes its 39 nets in the router's incremental mode, whose global route
 prints no overflow figure, so that column is empty there.
+
+The r08 rows are release 1.2: release 1.0's partition and its ECO rebuilt
+DEF for DEF and signed off again, and the top rebuilt from its placement on
+with the early input registers and the routed repair of release 1.2 (1,353
+hold cells against 4,250).

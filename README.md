@@ -19,7 +19,8 @@ that miss its measured margin and reads one corner a session, and the clock
 tree reaches the input-port registers 75 ps early, with scan chains of their
 own (Run r08: release 1.2, the top's hold cells). Its figures come from run
 r08, one `make signoff` and then `make handoff` from a fresh clone of design
-commit `16f6cf7` with an empty build folder. Release 1.0's partition, the
+commit `16f6cf7` with an empty build folder. The commits after it change CI
+(`4fa20f1`) and documents only. Release 1.0's partition, the
 ECO'd partition and the top of release 1.2 are signed off (SIGNOFF PASS, all
 three), and every project script passed on the same run.
 
@@ -56,7 +57,7 @@ Each release is listed below with the commits and the run behind its figures.
 |---|---|---|---|---|
 | 1.0 | 4906605 | 263aaba | r06 | first release: both levels signed off |
 | 1.1 | ac409f3 | 606c903 | r07 | `THRESHOLD` of zero turns migration off, ECO on the routed partition |
-| 1.2 | 16f6cf7 | README_COMMIT | r08 | the top's hold cells removed by cause, partition of release 1.1 |
+| 1.2 | 16f6cf7 | 28e16e8 | r08 | the top's hold cells removed by cause, partition of release 1.1 |
 
 The full tables of releases 1.0 and 1.1 are in [Releases](doc/releases.rst),
 and each release builds and signs off with `make signoff` from its own design

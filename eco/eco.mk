@@ -79,8 +79,9 @@ $(ECO_PORT)/final.gds: $(ECO_PORT)/eco.odb flow/final.tcl flow/gds.py
 	cat $(ECO_PORT)/reports/final.txt
 
 # ---------------------------------------------------------------- partition views, one session a corner
-ECO_VIEWS      := $(ECO_PORT)/abstract
-ECO_VIEW_FILES := $(ECO_VIEWS)/eqi_port.lef $(ECO_VIEWS)/eqi_port_ss.lib $(ECO_VIEWS)/eqi_port_tt.lib $(ECO_VIEWS)/eqi_port_ff.lib
+# The same files that the top's flow reads (flow/flow.mk).
+ECO_VIEWS      := $(TOP_PORT_VIEWS)
+ECO_VIEW_FILES := $(TOP_PORT_VIEW_FILES)
 
 $(ECO_VIEW_FILES) &: $(ECO_PORT)/final.gds flow/abstract.tcl
 	mkdir -p $(ECO_VIEWS)

@@ -12,11 +12,8 @@ set tree_options {}
 if {[info exists settings(early_latency)]} {
   set early_pins {}
   foreach cell [all_registers -cells -edge_triggered] {
-    foreach pattern $settings(early_registers) {
-      if {[string match $pattern [get_full_name $cell]]} {
-        lappend early_pins [get_pins -of_objects $cell -filter "direction == input && is_clock"]
-        break
-      }
+    if {[is_early_register [get_full_name $cell]]} {
+      lappend early_pins [get_pins -of_objects $cell -filter "direction == input && is_clock"]
     }
   }
   set_clock_latency [expr {-$settings(early_latency)}] $early_pins

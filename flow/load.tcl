@@ -64,6 +64,18 @@ proc repair_electrical {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# ---------------------------------------------------------------- early registers
+# Registers that settings(early_registers) names, which the clock tree
+# reaches early and the scan chains keep apart.
+proc is_early_register {name} {
+  global settings
+  if {![info exists settings(early_registers)]} { return 0 }
+  foreach pattern $settings(early_registers) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # ---------------------------------------------------------------- hold repair
 # Hold buffers come from the level's share of the hold list only: the other
 # buffers are barred while the repair runs, and the delay cells, which every

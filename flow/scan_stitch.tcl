@@ -103,8 +103,7 @@ proc stitch_chains {clock chains flops} {
 }
 
 # ---------------------------------------------------------------- chains of each clock
-set early_patterns [expr {[info exists settings(early_registers)] ? $settings(early_registers) : {}}]
-set early_chains   [expr {[info exists settings(early_chains)] ? $settings(early_chains) : {}}]
+set early_chains [expr {[info exists settings(early_chains)] ? $settings(early_chains) : {}}]
 
 foreach {clock chains} $settings(chains) {
   set early {}
@@ -113,12 +112,7 @@ foreach {clock chains} $settings(chains) {
     set inst [sta::sta_to_db_inst $cell]
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
     set flop [list {*}[centre $inst] $inst]
-    set name [$inst getName]
-    set is_early 0
-    foreach pattern $early_patterns {
-      if {[string match $pattern $name]} { set is_early 1 }
-    }
-    if {$is_early} { lappend early $flop } else { lappend balanced $flop }
+    if {[is_early_register [$inst getName]]} { lappend early $flop } else { lappend balanced $flop }
   }
 
   set own_early {}

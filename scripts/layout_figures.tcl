@@ -61,7 +61,11 @@ set area(macros) 0.0
 set area(taps)   0.0
 set area(fill)   0.0
 set count(cells) 0
+
+# The repairs name each cell that they insert for hold hold<N>.
+set count(hold) 0
 foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} { incr count(hold) }
   set master [$inst getMaster]
   set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
@@ -74,12 +78,6 @@ foreach inst [$block getInsts] {
     }
   }
   set area($kind) [expr {$area($kind) + $size}]
-}
-# ---------------------------------------------------------------- hold cells
-# The repairs name each cell that they insert for hold hold<N>.
-set count(hold) 0
-foreach inst [$block getInsts] {
-  if {[regexp {^hold\d+$} [$inst getName]]} { incr count(hold) }
 }
 
 set core [$block getCoreArea]

@@ -20,7 +20,8 @@ tree reaches the input-port registers 75 ps early, with scan chains of their
 own (Run r08: release 1.2, the top's hold cells). Its figures come from run
 r08, one `make signoff` and then `make handoff` from a fresh clone of design
 commit `16f6cf7` with an empty build folder. The commits after it change CI
-(`4fa20f1`) and documents only. Release 1.0's partition, the
+(`4fa20f1`), the documents, and the flow scripts' structure (`9268560`, with
+every DEF the same as run r08's). Release 1.0's partition, the
 ECO'd partition and the top of release 1.2 are signed off (SIGNOFF PASS, all
 three), and every project script passed on the same run.
 

@@ -12,11 +12,6 @@ SIGNOFF      ?= signoff
 PYTHON       ?= python3
 OPENROAD     ?= openroad
 
-# The hand-off views are release 1.2's: the ECO'd partition of release 1.1
-# and the top built with it.
-HANDOFF_PORT_LAYOUT ?= $(BUILD)/eco/eqi_port
-HANDOFF_TOP_LAYOUT  ?= $(BUILD)/flow/eqi_top
-
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
@@ -26,10 +21,12 @@ include scripts/scan_shift.mk
 include scripts/own_checks.mk
 include tools/xcheck.mk
 include flow/tech/fit.mk
-include eco/eco.mk
-include eco/checks.mk
-include eco/enables.mk
-include eco/selftest.mk
+include scripts/enables.mk
+
+# The bench runs release 1.1's threshold runs beside the others.
+BENCH_RUNS   ?= test=workload test=registers test=migration test=reclaim test=epoch test=mgmt_reset \
+                test=core_reset test=random,seed=1 test=random,seed=2 test=random,seed=3,idle=8 \
+                test=threshold_off test=threshold_edge
 
 # The testbench's make include is not yet in every checkout.
 -include tb/bench.mk
@@ -73,7 +70,7 @@ endef
 # $(call floorplan_check,level,placed DEF,start DEF,layout scripts)
 floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level $(1) \
                   --tech $(TECH_DIR)/tech.mk --limits signoff/$(1).limits.toml --flow $(4) --placed $(2) \
-                  $(if $(filter eqi_port,$(1)),--start $(3),--lef $(TOP_PORT_VIEWS)/eqi_port.lef)
+                  $(if $(filter eqi_port,$(1)),--start $(3),--lef $(PORT_VIEWS)/eqi_port.lef)
 
 # ============================================================================
 # Continuous integration
@@ -90,7 +87,7 @@ CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
 CI_STEPS          ?= signoff-port flow-port flow-top signoff-top layout-port equiv early-port \
                      layout-top early-top floorplan-port floorplan-top selftest-sources selftest-layout \
-                     signoff-port-eco eco-enables
+                     enables
 
 include ci.mk
 
@@ -119,30 +116,23 @@ ci-signoff-port:
 	  --out $(CI_DIR)/signoff-port,$(CI_DIR)/signoff-port.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
 # The top's configuration reads the bump points that its power grid stage
-# writes, and the sources of release 1.1 from the patched copy.
-ci-signoff-top: $(ECO_TREE)/applied.txt $(FLOW_DIR)/eqi_top/2_pdn.odb
+# writes.
+ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
-# Release 1.1's partition: the same checks on the patched sources
-.PHONY: ci-signoff-port-eco
-ci-signoff-port-eco: $(ECO_TREE)/applied.txt
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_port_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
-	  --out $(CI_DIR)/signoff-port-eco,$(CI_DIR)/signoff-port-eco.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
-
-# The enable check of the patched partition, and its two mutant cases
-.PHONY: ci-eco-enables
-ci-eco-enables: $(ECO_TREE)/applied.txt
-	@$(MAKE) --no-print-directory eco-enables eco-selftest
+# The enable check of the partition, and its two mutant cases
+.PHONY: ci-enables
+ci-enables:
+	@$(MAKE) --no-print-directory enables enables-selftest
 
 # ---------------------------------------------------------------- layout of both levels
-# The top places the partition by views of the routed partition after its
-# ECO, so the top's flow step routes the partition and applies the ECO first.
-# It also writes release 1.0's partition views, which self-test cases read.
+# The top places the partition by views of the routed partition, so the
+# top's flow step routes the partition first.
 .PHONY: ci-flow-port ci-flow-top ci-layout-port ci-layout-top ci-equiv
-ci-flow-port: eqi_port-gpl eco-tree
+ci-flow-port: eqi_port-gpl
 
-ci-flow-top: eqi_top-dpl eqi_port-abstract
+ci-flow-top: eqi_top-dpl
 
 ci-layout-port: eqi_port-gpl
 	@$(call layout_checks,eqi_port)
@@ -193,16 +183,11 @@ ci-selftest-layout:
 # Both levels to GDS, whole runs of both, one at a time, then the project's
 # own scripts. Only SIGNOFF PASS counts for a level.
 
-# Release 1.2: release 1.0's partition, which the ECO of release 1.1 starts
-# from, the ECO'd partition, and the top built with it. The scripts of the
-# pipe as released (flat timing, scan shift of the top) run in ECO_CHECKS.
-SIGNOFF_ITEMS := eqi_port eqi_port_eco eqi_top floorplan-port floorplan-top scan-shift-port \
-                 xcheck layout-figures hold-cells slvt-share correlation stage-gates selftest-routed ir-map \
-                 $(ECO_CHECKS)
+SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top xcheck \
+                 flat-timing layout-figures hold-cells slvt-share correlation stage-gates selftest-routed \
+                 ir-map enables enables-selftest
 
-handoff: eco
-
-signoff: layout eqi_port-abstract eco
+signoff: layout eqi_port-abstract
 	@passed=0; failed=0; \
 	for item in $(SIGNOFF_ITEMS); do \
 	  if $(MAKE) --no-print-directory -j1 signoff-$$item; then passed=$$((passed + 1)); \
@@ -212,16 +197,15 @@ signoff: layout eqi_port-abstract eco
 	[ $$failed -eq 0 ]
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_ITEMS))
-signoff-eqi_port signoff-eqi_top signoff-eqi_port_eco: signoff-%:
+signoff-eqi_port signoff-eqi_top: signoff-%:
 	@$(call verdict,$(SIGNOFF) run signoff/$*.toml -j $(THREADS),$(BUILD)/signoff/$*.log,"SIGNOFF PASS"*)
 
 signoff-floorplan-port: ci-floorplan-port
 signoff-floorplan-top: ci-floorplan-top
 
 # The project's own scripts, on the routed levels and sign-off's results
-$(addprefix signoff-,scan-shift-port xcheck layout-figures hold-cells slvt-share correlation stage-gates ir-map): signoff-%: %
-
-$(addprefix signoff-,$(ECO_CHECKS)): signoff-%: %
+$(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures hold-cells slvt-share correlation \
+  stage-gates ir-map enables enables-selftest): signoff-%: %
 
 # The self-test cases that need both levels signed off
 signoff-selftest-routed: check-selftest-routed

@@ -11,10 +11,6 @@ CI_STEP_DIR := $(CI_DIR)/steps
 # and the self-test cases that read only the sources (1). The flow steps also
 # take the top lane's cores, which are idle until the top's power grid exists.
 #
-# The sign-off of the ECO'd partition runs beside release 1.0's with the same
-# share: a sign-off of these checks keeps only 2 to 4 cores busy, so the
-# three together stay within the machine.
-#
 # With -j 6 a sign-off builds its bench, coverage and mutant models at the
 # same time. With -j 4 it built them one after another, and the partition's
 # run took 15 minutes instead of 10, so the two sign-offs get the larger
@@ -32,7 +28,6 @@ CI_CORES_FLOW    ?= $(call ci_part,$(CI_CORES_TOP) + $(CI_CORES_LAYOUT))
 # Threads of each step's tool runs
 ci.threads.signoff-port     := $(CI_CORES_PORT)
 ci.threads.signoff-top      := $(CI_CORES_TOP)
-ci.threads.signoff-port-eco := $(CI_CORES_PORT)
 ci.threads.flow-port        := $(CI_CORES_FLOW)
 ci.threads.flow-top         := $(CI_CORES_FLOW)
 ci.threads.selftest-sources := $(CI_CORES_SOURCES)
@@ -57,8 +52,6 @@ ci.after.early-top       := layout-top
 ci.after.floorplan-port  := early-top
 ci.after.floorplan-top   := floorplan-port
 ci.after.selftest-layout := floorplan-top
-ci.after.signoff-port-eco := flow-port
-ci.after.eco-enables      := flow-port
 
 ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step))))
 
@@ -68,8 +61,7 @@ ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$
 # walk them, but each in turn.
 CI_BUILT := $(TECH_DIR)/outputs.hash \
             $(addprefix $(FLOW_DIR)/eqi_port/,3_gpl.odb 5_dpl.odb final.gds) $(PORT_VIEW_FILES) \
-            $(TOP_PORT_DIR)/final.gds $(TOP_PORT_VIEW_FILES) \
-            $(addprefix $(FLOW_DIR)/eqi_top/,2_pdn.odb 3_gpl.odb 5_dpl.odb) $(ECO_TREE)/applied.txt
+            $(addprefix $(FLOW_DIR)/eqi_top/,2_pdn.odb 3_gpl.odb 5_dpl.odb)
 
 ci_held = $(if $(filter flow-% signoff-port selftest-sources,$(1)),,$(addprefix -o ,$(CI_BUILT)))
 

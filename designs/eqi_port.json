@@ -62,7 +62,9 @@
       "+test=core_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3 +idle=8"
+      "+test=random +seed=3 +idle=8",
+      "+test=threshold_off",
+      "+test=threshold_edge"
     ],
     "timescale": "1ns/1ps"
   },

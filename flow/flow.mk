@@ -210,9 +210,8 @@ endef
 # ============================================================================
 # Levels
 # ============================================================================
-# The top places the partition by its abstract and its timing views. Since
-# release 1.2 these are the views of the ECO'd partition of release 1.1
-# (eco/eco.mk), whose outline and pins are release 1.0's.
+# The top places the partition by its abstract and its timing views, which
+# are written from the routed partition.
 
 # Sessions of the routed repair: the partition reads both corners in one;
 # the top reads one corner a session, as sign-off does, because with both
@@ -224,13 +223,8 @@ eqi_top_ECO_SESSIONS  := ss ff
 PORT_VIEWS := $(FLOW_DIR)/eqi_port/abstract
 PORT_VIEW_FILES := $(PORT_VIEWS)/eqi_port.lef $(PORT_VIEWS)/eqi_port_ss.lib $(PORT_VIEWS)/eqi_port_tt.lib $(PORT_VIEWS)/eqi_port_ff.lib
 
-TOP_PORT_DIR        := $(BUILD)/eco/eqi_port
-TOP_PORT_VIEWS      := $(TOP_PORT_DIR)/abstract
-TOP_PORT_VIEW_FILES := $(TOP_PORT_VIEWS)/eqi_port.lef $(TOP_PORT_VIEWS)/eqi_port_ss.lib $(TOP_PORT_VIEWS)/eqi_port_tt.lib \
-                       $(TOP_PORT_VIEWS)/eqi_port_ff.lib
-
 $(eval $(call level_stages,eqi_port,,,,,))
-$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(TOP_PORT_VIEWS)/eqi_port,$(TOP_PORT_VIEW_FILES),$(TOP_PORT_DIR)/final.gds,$(TOP_PORT_VIEWS)/eqi_port.lef,$(TOP_PORT_DIR)/final.gds))
+$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(PORT_VIEWS)/eqi_port,$(PORT_VIEW_FILES),$(FLOW_DIR)/eqi_port/final.gds,$(PORT_VIEWS)/eqi_port.lef,$(FLOW_DIR)/eqi_port/final.gds))
 
 # ---------------------------------------------------------------- partition views
 # One session a corner.

@@ -9,6 +9,7 @@ module eqi_migrate
   input  logic                                      core_clk,
   input  logic                                      core_rst_n,
   input  logic                                      scan_en,
+  input  logic                                      migrate_on,
 
   input  logic                                      rdq_valid,
   input  logic [SET_W-1:0]                          rdq_set,
@@ -93,7 +94,9 @@ module eqi_migrate
     end
   end
 
-  assign can_alloc = |pool & ~upd_migrate;
+  // A threshold of zero turns migration off. The term joins the pool's
+  // flags, which come from registers, so the UPD decision gains no gate.
+  assign can_alloc = |pool & ~upd_migrate & migrate_on;
   assign granted   = first_free & {DQ{dec_migrate}};
   assign taken     = reclaim_queue & {DQ{reclaim_take}};
 

@@ -142,6 +142,7 @@ module eqi_port
 
   // ---------------------------------------------------------------- units
   logic [COUNT_W-1:0]                       threshold;
+  logic                                     migrate_on;
   logic [IDLE_W-1:0]                        idle_cycles;
 
   logic                                     dec_migrate;
@@ -256,10 +257,13 @@ module eqi_port
     .send            (send)
   );
 
+  assign migrate_on = |threshold;
+
   eqi_migrate u_migrate (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
+    .migrate_on      (migrate_on),
     .rdq_valid       (rdq_valid),
     .rdq_set         (rdq_data[SET_LSB +: SET_W]),
     .dec_migrate     (dec_migrate),

@@ -10,7 +10,7 @@ OWN_CHECKS  := flat-timing layout-figures slvt-share correlation stage-gates
 
 # Inputs of the placed views. Their flow stages run again when stale, and an
 # empty list takes the databases as they are.
-OWN_PLACED_INPUTS ?= $(FLOW_DIR)/%/5_dpl.odb $(TOP_PORT_VIEWS)/eqi_port.lef
+OWN_PLACED_INPUTS ?= $(FLOW_DIR)/%/5_dpl.odb $(PORT_VIEWS)/eqi_port.lef
 
 .PHONY: own-checks own-checks-placed placed-views $(OWN_CHECKS) $(addsuffix -placed,flat-timing layout-figures slvt-share)
 
@@ -95,7 +95,7 @@ layout-figures-placed:
 # SLVT share
 # ============================================================================
 
-slvt_share = $(PYTHON) scripts/slvt_share.py --tech $(TECH_DIR)/tech.mk --lef $(TOP_PORT_VIEWS)/eqi_port.lef \
+slvt_share = $(PYTHON) scripts/slvt_share.py --tech $(TECH_DIR)/tech.mk --lef $(PORT_VIEWS)/eqi_port.lef \
              $(foreach level,$(OWN_LEVELS),--def $(level)=$(FLOW_DIR)/$(level)/$(1).def)
 
 slvt-share:
@@ -142,7 +142,7 @@ IR_MAP_DIR ?= $(OWN_DIR)/ir
 .PHONY: ir-map
 ir-map:
 	@block_mw=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
-	  $(SIGNOFF_OUT)/eqi_port_eco/report.json) || { echo "FAIL ir_map: no partition power in $(SIGNOFF_OUT)/eqi_port_eco"; exit 1; }; \
+	  $(SIGNOFF_OUT)/eqi_port/report.json) || { echo "FAIL ir_map: no partition power in $(SIGNOFF_OUT)/eqi_port"; exit 1; }; \
 	mkdir -p $(IR_MAP_DIR); \
 	env QT_QPA_PLATFORM=offscreen IR_SIGNOFF=$(SIGNOFF_OUT)/eqi_top IR_OUT=$(IR_MAP_DIR) IR_SOURCES=$(FLOW_DIR)/eqi_top \
 	  IR_BLOCK_MW=$$block_mw IR_VOLTS=0.7 $(OPENROAD) -no_splash -gui -exit scripts/ir_map.tcl > $(IR_MAP_DIR)/map.log 2>&1 \
@@ -158,7 +158,7 @@ ir-map:
 # records; the top's bound is a row of the layout figures.
 
 hold_cells = $(PYTHON) scripts/hold_cells.py --level $(1) \
-             --lef $(call tech_value,TECH_LEF_FILES) $(call tech_value,TECH_MACRO_LEF) $(TOP_PORT_VIEWS)/eqi_port.lef \
+             --lef $(call tech_value,TECH_LEF_FILES) $(call tech_value,TECH_MACRO_LEF) $(PORT_VIEWS)/eqi_port.lef \
              $(foreach stage,6_cts 7_grt 8_drt,--stage $(stage)=$(2)/$(stage).def) --final routed=$(2)/final.def \
              --list $(OWN_DIR)/hold_cells_$(1).tsv
 

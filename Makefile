@@ -23,7 +23,9 @@ include tools/xcheck.mk
 include flow/tech/fit.mk
 include scripts/enables.mk
 
-# The bench runs release 1.1's threshold runs beside the others.
+# The bench runs at the speed grade's period, with release 1.1's threshold
+# runs beside the others.
+BENCH_PERIOD ?= 1.000
 BENCH_RUNS   ?= test=workload test=registers test=migration test=reclaim test=epoch test=mgmt_reset \
                 test=core_reset test=random,seed=1 test=random,seed=2 test=random,seed=3,idle=8 \
                 test=threshold_off test=threshold_edge

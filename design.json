@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "mgmt_clk",

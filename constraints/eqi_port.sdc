@@ -13,7 +13,7 @@ if {$mode ni {func shift}} { error "eqi_port.sdc: unknown mode '$mode'" }
 # ============================================================================
 
 if {$mode eq "func"} {
-  set core_period 1176
+  set core_period 1000
 } else {
   set core_period 10000
 }
@@ -68,9 +68,9 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -min 0   [get_ports {desc_out_* hold_mask*}]
 
   # ---------------------------------------------------------------- register ring
-  set_input_delay  {*}$core -max 590 [get_ports ring_in_*]
+  set_input_delay  {*}$core -max 520 [get_ports ring_in_*]
   set_input_delay  {*}$core -min 0   [get_ports ring_in_*]
-  set_output_delay {*}$core -max 691 [get_ports ring_out_*]
+  set_output_delay {*}$core -max 585 [get_ports ring_out_*]
   set_output_delay {*}$core -min 0   [get_ports ring_out_*]
 
   # ---------------------------------------------------------------- reset and epoch tick

@@ -13,7 +13,7 @@ if {$mode ni {func shift}} { error "eqi_top.sdc: unknown mode '$mode'" }
 # ============================================================================
 
 if {$mode eq "func"} {
-  set core_period 1176
+  set core_period 1000
   set mgmt_period 2000
 } else {
   set core_period 10000
@@ -35,8 +35,8 @@ set_clock_uncertainty -hold  8  [get_clocks mgmt_clk]
 # synchronizer or a Gray-coded FIFO pointer, so the data path is bounded to
 # one core period (pointer bits then reach the far side within one capture
 # edge of each other) and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning; the synchronizers take it.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]

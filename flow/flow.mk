@@ -27,8 +27,9 @@ TECH_LYT       ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 TECH_GDS       ?= $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 tech_value      = $$(sed -n 's/^$(1) *= *//p' $(TECH_DIR)/tech.mk)
 
-# Partition outline in um (width height); empty sizes it from synthesis.
-eqi_port_OUTLINE ?=
+# Partition outline in um (width height), frozen at RTL freeze; empty sizes
+# it from synthesis.
+eqi_port_OUTLINE ?= 100.44 102.6
 
 .PHONY: tech place FORCE
 FORCE:

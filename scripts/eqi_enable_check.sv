@@ -15,7 +15,7 @@ module eqi_enable_check;
   // Run settings
   // ==========================================================================
 
-  real period_ns     = 1.176;
+  real period_ns     = 1.000;
   int  seed          = 1;
   int  reset_cycles  = 200;
   int  cycles        = 6000;

@@ -39,14 +39,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name      = "ring_in_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.590]
+input_ns  = [0.0, 0.520]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = "ring_out_*"
 modes     = ["func"]
-output_ns = [0.0, 0.691]
+output_ns = [0.0, 0.585]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

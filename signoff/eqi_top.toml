@@ -19,3 +19,14 @@ lef    = "build/flow/eqi_port/abstract/eqi_port.lef"
 gds    = "build/flow/eqi_port/final.gds"
 lib    = { slow = "build/flow/eqi_port/abstract/eqi_port_ss.lib", typical = "build/flow/eqi_port/abstract/eqi_port_tt.lib", fast = "build/flow/eqi_port/abstract/eqi_port_ff.lib" }
 report = "build/signoff/eqi_port/report.json"
+
+# ---------------------------------------------------------------- speed grade
+# The 1 GHz grade: core_clk at 1.000 ns and the workload at one descriptor
+# a port and cycle.
+[[goal]]
+figure = "period_core_clk_ns"
+max    = 1.000
+
+[[goal]]
+figure = "bench_desc_rate_mdps"
+min    = 1000

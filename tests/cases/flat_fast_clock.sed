@@ -1,6 +1,6 @@
 # ============================================================================
 # flat_fast_clock.sed
-# Bad constraints: core_clk at 1.0 ns in func
+# Bad constraints: core_clk at 0.85 ns in func
 # ============================================================================
 
-s/^\( *set core_period\) 1176$/\1 1000/
+s/^\( *set core_period\) 1000$/\1 850/

@@ -168,3 +168,20 @@ hold-cells:
 	$(call hold_cells,eqi_port,$(FLOW_DIR)/eqi_port) || status=1; \
 	$(call hold_cells,eqi_top,$(FLOW_DIR)/eqi_top) || status=1; \
 	exit $$status
+
+# ============================================================================
+# Path classes
+# ============================================================================
+# The worst setup ends of one level at SS, each put in a class by its cause.
+# A table for the run records, not a check. PATHS_STAGE is placed (estimated
+# wires, ideal clocks) or routed (the SPEF beside the database).
+
+PATHS_LEVEL ?= eqi_port
+PATHS_STAGE ?= placed
+PATHS_DB    ?= $(FLOW_DIR)/$(PATHS_LEVEL)/$(if $(filter routed,$(PATHS_STAGE)),final,5_dpl).odb
+PATHS_OUT   ?= $(OWN_DIR)/paths/$(PATHS_LEVEL)-$(PATHS_STAGE)
+
+.PHONY: path-classes
+path-classes:
+	@$(call quiet_run,env $($(PATHS_LEVEL)_ENV) FLOW_INPUT=$(PATHS_DB) FLOW_OUTPUT=$(PATHS_OUT) PATHS_STAGE=$(PATHS_STAGE) \
+	  $(PNR) scripts/path_classes.tcl,$(PATHS_OUT).log)

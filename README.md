@@ -108,6 +108,7 @@ The other targets are these:
 - `make signoff` builds everything from a clean checkout and runs the whole sign-off of release 1.0's partition, the ECO'd partition and the top, then the project's own scripts.
 - `make handoff` writes the hand-off views of release 1.2 (the ECO'd partition and the top) to `build/handoff` and checks them.
 - `make hold-cells` counts each level's hold cells by stage and class of end.
+- `make path-classes` sorts a level's 1,000 worst setup ends at SS by cause (`PATHS_LEVEL`, `PATHS_STAGE` placed or routed, `PATHS_DB`) and writes the table to `build/own/paths`.
 - `make eco-picture` draws the ECO's new cells and rerouted nets on the partition.
 - `make ir-map` draws the top's drop by layer from its sign-off.
 - `make rc-fit` fits the wire estimates to extraction.

@@ -24,7 +24,12 @@ if {[info exists settings(early_latency)]} {
 # ---------------------------------------------------------------- trees
 # Clock wires are estimated on M5, where the tree is routed.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $tech(clock_cells) -max_skew $settings(cts_max_skew) \
+set tree_buffers $tech(clock_cells)
+if {[info exists settings(cts_buffers)]} {
+  set tree_buffers $settings(cts_buffers)
+  lappend tree_options -root_buf $settings(cts_root_buffer) -sink_clustering_max_diameter $settings(cts_cluster_diameter)
+}
+clock_tree_synthesis -buf_list $tree_buffers -max_skew $settings(cts_max_skew) \
   -sink_clustering_size $settings(cts_cluster_size) -apply_ndr $settings(cts_ndr) {*}$tree_options
 set_propagated_clock [all_clocks]
 

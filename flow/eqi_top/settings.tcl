@@ -28,10 +28,16 @@ set settings(early_chains)     {64 65}
 set settings(cts_max_skew)        40
 set settings(cts_cluster_size)    24
 set settings(cts_ndr)             root_only
+# The tree runs from the west edge to the far partitions: strong buffers
+# alone, and leaf clusters kept within 60 um.
+set settings(cts_buffers)          {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set settings(cts_root_buffer)      BUFx24_ASAP7_75t_L
+set settings(cts_cluster_diameter) 60
 # The input-port registers are reached this much before the balanced tree,
 # in ps at SS, to shorten the hold delay that a minimum input delay of zero
-# from the mean arrival asks of them (Design Plan, section 4.1).
-set settings(early_latency)       75
+# from the mean arrival asks of them (Design Plan, section 4.1). At 1 GHz
+# the port registers must lie within 50 ps of their mean, which bounds it.
+set settings(early_latency)       45
 set settings(repair_setup_margin) 20
 # Before routing, hold is repaired only where it fails: a margin just
 # under zero stops the repair padding ends that meet narrowly, which the
@@ -47,7 +53,7 @@ set settings(hold_cells)          $tech(hold_buffers)
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
 # that stage to sign-off, derived in the Design Plan.
 set settings(margin,synth)        0
-set settings(margin,place)        90
+set settings(margin,place)        20
 set settings(margin,cts)          30
 set settings(margin,grt)          5
 

@@ -85,7 +85,7 @@ $$($(1)_DIR)/reports/gate_synth.txt: $$($(1)_DIR)/synth/$(1).v flow/$(1)/setting
 	@$$(call synth_gate,$$($(1)_DIR)/synth,flow/$(1)/settings.tcl)
 
 # ---------------------------------------------------------------- floorplan
-$$($(1)_DIR)/1_floorplan.hash: $$($(1)_DIR)/synth/$(1).v $$($(1)_DIR)/reports/gate_synth.txt flow/$(1)/floorplan.tcl flow/scan_swap.tcl \
+$$($(1)_DIR)/1_floorplan.hash: $$($(1)_DIR)/synth/$(1).v $$($(1)_DIR)/reports/gate_synth.txt flow/$(1)/floorplan.tcl flow/scan_swap.tcl flow/spares.tcl \
                                $$($(1)_COMMON) FORCE
 	$$(call hash,$$(filter-out FORCE,$$^),$$($(1)_OUTLINE))
 

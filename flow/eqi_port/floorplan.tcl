@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Partition outline, macros, pins, taps and scan flops
+# Partition outline, macros, pins, taps, scan flops and spares
 # ============================================================================
 
 source [file join [file dirname [info script]] .. load.tcl]
@@ -226,6 +226,12 @@ place_along [ports_of {migrate_pulse reclaim_pulse scan_out*}]          east M4 
 # global placement.
 
 source [file join [file dirname [info script]] .. scan_swap.tcl]
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source [file join [file dirname [info script]] .. spares.tcl]
 
 # ============================================================================
 # Save

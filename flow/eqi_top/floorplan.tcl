@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# Top outline, partition rows, strips, pins, taps and scan flops
+# Top outline, partition rows, strips, pins, taps, scan flops and spares
 # ============================================================================
 
 source [file join [file dirname [info script]] .. load.tcl]
@@ -227,6 +227,12 @@ place_along $scan_north east M4 [expr {$north_y + 2}] [expr {$north_y + $port_h 
 # ============================================================================
 
 source [file join [file dirname [info script]] .. scan_swap.tcl]
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source [file join [file dirname [info script]] .. spares.tcl]
 
 # ============================================================================
 # Strips

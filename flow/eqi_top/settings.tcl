@@ -10,6 +10,15 @@ set settings(signal_layers)    M2-M7
 set settings(clock_layers)     M4-M7
 set settings(layer_adjustment) 0.25
 
+# ---------------------------------------------------------------- spare cells
+# Islands within spare_reach um of every free row, each with spare_mix in
+# this order, in RVT as most of the logic. The kit has no mux, so AO22x1
+# with a spare inverter on the select stands in for one.
+set settings(spare_reach)      50
+set settings(spare_clock)      core_clk
+set settings(spare_flavour)    ASAP7_75t_R
+set settings(spare_mix)        {SDFHx1 1 INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1}
+
 # ---------------------------------------------------------------- global placement
 set settings(density)          0.60
 set settings(seed)             1

@@ -307,6 +307,12 @@ registers fill chains 66 to 68. Clock gates are kit cells behind ``eqi_clock_gat
 the test enable tied to ``scan_en``. They gate register groups of eight bits
 or more that share an enable.
 
+The spare flip-flops (section 5.5) are scan flip-flops like the others. Their
+clock pins are on ``core_clk`` and their scan enables on ``scan_en``, and the
+stitching puts them on the ``core_clk`` chains of their level (0 to 7 in the
+partition, 66 to 68 at the top), so they are tested and a chain is never cut
+when one is taken into use. Their data inputs are tied low.
+
 5. Floorplan
 ============
 
@@ -460,6 +466,66 @@ shows on M9. The analysis was seen to carry the whole load (459 mW, and
 The partition's load is spread evenly along its pins, although its nine
 register files at the west and east edges draw three quarters of it. The
 sign-off's figure of the final run is given in the README.
+
+5.5 Spare cells
+---------------
+
+Both levels carry spare cells for a metal-only change. They are placed in
+islands by the floorplan, fixed, so that placement and legalization leave
+them, and named ``spare_<island>_<n>``. Each island has one ``TIELOx1`` tie
+cell (``spare_<island>_tie``) that holds every input of the island's spares
+on the net ``spare_<island>_low``, and the outputs are open. The gates and
+tie cells are marked dont_touch, so that no repair sizes or removes them.
+The flip-flops are not, because the clock tree builder must connect their
+clock pins to its leaves and stops on a dont_touch register.
+
+The island centres are found from the rows. The free rows, outside macros,
+partitions and placement blockages, are sampled every 2 um, and centres are
+chosen on the samples until every sample lies within the level's reach of
+one. The centres are then evened out and any island that the others can
+cover is dropped. The reach is 25 um in the partition. At the top the free
+rows are strips about 10 um high, where a 25 um reach would need some 40
+islands of four or five cells, too few for the mix. A reach of 50 um gives 20
+islands that each hold the whole mix once.
+
+The count is about 1% of each level's cells, divided by the islands that its
+reach needs. The partition has about 19,000 cells without taps (18,607 after
+placement and 19,560 after routing in the run without spares), so about 190
+spares in 11 islands, 17 an island. The top has about 18,000 cells of its
+own, so about 180 spares in 20 islands, 9 an island. The mix follows what a
+logic fix usually takes: inverters and two-input NAND and NOR gates first,
+then buffers, AOI and OAI gates, an XOR, a mux and a flip-flop. The kit has no
+mux cell, so ``AO22x1`` stands in for one, with a spare inverter on the
+select. Every spare is of the RVT flavour, as most of the logic is.
+
+The islands and their contents are listed below.
+
+======================  ====================  ====================
+Item                    Partition             Top
+======================  ====================  ====================
+Reach                   25 um                 50 um
+Islands                 11                    20
+Farthest free row       22.4 um               44.4 um
+``SDFHx1``              2                     1
+``INVx1``               4                     1
+``BUFx2``               2                     1
+``NAND2x1``             2                     1
+``NOR2x1``              2                     1
+``AOI21x1``             1                     1
+``OAI21x1``             1                     1
+``XOR2x1``              1                     1
+``AO22x1`` (mux)        2                     1
+Cells an island         17                    9
+Spares in all           187                   180
+Tie cells               11                    20
+Spare flip-flops        22                    20
+======================  ====================  ====================
+
+The top's islands stand six in the south strip, six in the north strip,
+five in the west strip and three in the east margin. The spare flip-flops in
+the west strip are on ``core_clk`` too. A fix in the management logic that
+needs a ``mgmt_clk`` register must move a spare's clock pin to a
+``mgmt_clk`` leaf, which is a metal change but unbalances that leaf.
 
 6. Timing budgets
 =================

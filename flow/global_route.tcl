@@ -18,7 +18,9 @@ report_worst_slack -min
 repair_electrical
 repair_timing -setup -setup_margin $settings(repair_setup_margin)
 
-repair_hold $settings(repair_hold_margin)
+if {![info exists settings(repair_hold_grt)] || $settings(repair_hold_grt)} {
+  repair_hold $settings(repair_hold_margin)
+}
 
 global_route -start_incremental
 source [file join [file dirname [info script]] join_strips.tcl]

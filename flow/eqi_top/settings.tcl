@@ -52,6 +52,11 @@ set settings(repair_setup_margin) 20
 # under zero stops the repair padding ends that meet narrowly, which the
 # estimates then move anyway. The routed repair keeps the margin below.
 set settings(repair_hold_margin)  -1
+# No hold repair at global route: that stage loads both corners in one
+# session, where one reference register serves both, and it padded output
+# ports that sign-off, one corner at a time, passes. The routed repair
+# reads one corner a session.
+set settings(repair_hold_grt)     0
 
 # Hold is fixed from the whole hold list, delay cells included: an input
 # port's register needs 40 to 70 ps at SS, one or two delay cells against

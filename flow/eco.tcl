@@ -21,7 +21,9 @@ remove_fillers
 repair_electrical
 repair_timing -setup -setup_margin $settings(eco_setup_margin)
 
-repair_hold $settings(eco_hold_margin) eco
+set hold_margin $settings(eco_hold_margin)
+if {[info exists settings(eco_hold_margin,$corners)]} { set hold_margin $settings(eco_hold_margin,$corners) }
+repair_hold $hold_margin eco
 
 source [file join [file dirname [info script]] join_strips.tcl]
 detailed_placement

@@ -67,7 +67,7 @@ set settings(hold_cells)          $tech(hold_buffers)
 # Setup slack at SS that each stage must keep, in ps: at least the shift from
 # that stage to sign-off, derived in the Design Plan.
 set settings(margin,synth)        0
-set settings(margin,place)        20
+set settings(margin,place)        90
 set settings(margin,cts)          30
 set settings(margin,grt)          5
 
@@ -77,7 +77,10 @@ set settings(hold_options,eco)    -hold_missed_only
 
 # ---------------------------------------------------------------- routed repair
 # Hold is kept 11 ps above zero: the largest shift from the routed repair's
-# reading to sign-off's over the 1,000 worst hold ends, rounded up (Layout
-# flow, section 5.2).
+# reading to sign-off's over the 1,000 worst hold ends at 1.176 ns, rounded
+# up (Layout flow, section 5.2). At 1.000 ns sign-off reads the input-port
+# ends at FF up to 13 ps below the repair, most of it in the clock's trunk,
+# so the FF session keeps 14 ps.
 set settings(eco_setup_margin)    10
 set settings(eco_hold_margin)     11
+set settings(eco_hold_margin,ff)  14

@@ -11,8 +11,29 @@ Mudstone-EQI Releases
 Each release of Mudstone-EQI is a design commit. Both levels, the
 partition ``eqi_port`` and the top ``eqi_top``, are built and signed off with
 ``make signoff`` from that commit alone. Release 1.0 is the frozen base,
-release 1.1 changes the partition by an ECO on its routed database, and
-release 1.2 rebuilds the top level.
+release 1.1 changes the partition by an ECO on its routed database, release
+1.2 rebuilds the top level, and release 2.0 is the same pipe at a
+``core_clk`` period of 1.000 ns.
+
+The releases are listed below with their design commits and the runs that
+signed them off. Releases 1.0 to 1.2 stay buildable from their own commits.
+
+=======  =============  ====  ===================================================
+Release  Design commit  Run   Change
+=======  =============  ====  ===================================================
+1.0      4906605        r06   First release, both levels signed off
+1.1      ac409f3        r07   ``THRESHOLD`` of zero turns migration off, by an ECO
+                              on the routed partition
+1.2      16f6cf7        r08   The top's hold cells removed by cause, with the
+                              partition of release 1.1
+2.0      -              r10   ``core_clk`` at 1.000 ns, release 1.1's function
+                              in the sources, spare cells (section 4)
+=======  =============  ====  ===================================================
+
+A sign-off of releases 1.0 to 1.2 from their own commits now meets the
+testbench of release 2.0 in the sign-off's lock check, from which three of
+their testbench files differ (``eqi_ref_model.sv``, ``eqi_tb.sv`` and
+``eqi_tests.svh``), so their runs r06, r07 and r08 stand as their records.
 
 1. Release 1.0
 ==============
@@ -157,8 +178,9 @@ eviction, drain, hold and reclaim carry on (Interface Specification, sections
 
 The change is made as an ECO on the routed partition of release 1.0, whose
 sources and layout scripts are not edited. The RTL, model and testbench
-changes are patches in ``eco/patches``, and the ECO is a stage of its own on
-release 1.0's routed database (Release 1.1 ECO, section 3). The ECO added 10
+changes are patches in ``eco/patches`` of that release's commit, and the ECO
+is a stage of its own on release 1.0's routed database (Release 1.1 ECO,
+section 3). The ECO added 10
 cells, the zero test of ``THRESHOLD`` and one OR gate at one point of the
 pool's allocation logic, outside the UPD loop. It removed, resized and moved
 none, and routed 39 nets again. The top's own layout is release 1.0's, with
@@ -286,3 +308,54 @@ against 4,250 in release 1.1, its cell area falls from 2,477.5 to
 2,300.2 um2 and its power at the workload from 462.19 to 462.09 mW, and all
 three configurations give SIGNOFF PASS. Its targets and open items are given
 in the README.
+
+4. Release 2.0
+==============
+
+4.1 Change
+----------
+
+Release 2.0 is the 1 GHz speed grade. It is the pipe of release 1.2, cycle
+for cycle at its pins, closed at a ``core_clk`` period of 1.000 ns (was
+1.176 ns) at both levels. Its sign-off will be run r10, which has not been
+made.
+
+The changes from release 1.2 are the following:
+
+- ``core_clk`` at 1.000 ns in the constraints, design descriptions and
+  testbench of both levels, with the partition's ring budgets derived again
+  (520 ps at ``ring_in_*`` and 585 ps at ``ring_out_*``) and its outline
+  frozen at 100.44 x 102.6 um in the flow
+- release 1.1's function in ``rtl/`` and ``tb/``, with the three patches of
+  the ECO applied to the sources, so that one partition is built from
+  ``rtl/`` and main no longer builds the ECO
+- the top's clock tree with the input-port registers 45 ps early (was
+  75 ps), a trunk of strong buffers from a ``BUFx24`` root and leaf clusters
+  within 60 um, no hold repair at the top's global route, and the top's
+  placement margin at 20 ps (Layout Flow, sections 4.7 and 5)
+- spare cells in both levels, 187 in the partition and 180 in the top
+  (Design Plan, section 5.5)
+
+The RTL is not restructured. In the trials of run r09 every path class of
+the partition met 1.000 ns by 27 ps or more after routing, and logic rather
+than wire set the worst paths (Run r09, section 2).
+
+4.2 Targets
+-----------
+
+Table 3 lists the targets of release 2.0 beside those of release 1.2. The
+targets not listed are those of release 1.2.
+
+===============================  ==============================  ==============================
+Target                           Release 2.0                     Release 1.2
+===============================  ==============================  ==============================
+``core_clk`` period              1.000 ns (1 GHz), met at SS     1.176 ns (850 MHz)
+                                 with 5% OCV at both levels
+Clock uncertainty                35 ps setup, 8 ps hold          the same
+Throughput                       1,000 Mdesc/s a port            850 Mdesc/s a port
+Latency                          7 core cycles                   7 core cycles
+Port registers                   within 50 ps of their mean      within 58.8 ps of their mean
+                                 (5% of the period)
+Spare cells                      in both levels                  none
+===============================  ==============================  ==============================
+

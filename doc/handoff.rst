@@ -19,23 +19,27 @@ levels into ``build/handoff/LEVEL/`` and checks them. ``files.sha256`` beside
 the two folders holds a checksum of every file.
 
 Every view is made from the routed database of its level, its netlist and
-its extraction. The views are those of release 1.2: the partition after the
-ECO of release 1.1 (Release 1.1 ECO), and the top of release 1.2, built with
-that partition. The views of releases 1.0 and 1.1 are made by ``make
-handoff`` from their own commits. The figures in this document are those of
-the release run, in which ``make signoff`` and then ``make handoff`` ran from
-a clean checkout of the commit below.
+its extraction. The views are those of release 2.0, the routed partition and
+top of ``build/flow/eqi_port`` and ``build/flow/eqi_top``, and the
+constraint files give ``core_clk`` its period of 1.000 ns. The views of
+releases 1.0 to 1.2 are made by ``make handoff`` from their own commits.
+
+The release run of release 2.0 is r10, which has not been made. The figures
+in this document are therefore those of run r08, the release run of release
+1.2 at 1.176 ns, in which ``make signoff`` and then ``make handoff`` ran from
+a clean checkout of commit 16f6cf7. Run r10 will renew them.
 
 The release fields are listed below.
 
 =================  ==========================================================
 Field              Value
 =================  ==========================================================
-Release            1.2 (1.1: run r07, commit ac409f3; 1.0: run r06, commit 4906605)
-Release run        r08
-Commit             16f6cf7
-Hand-off checks    PASS, views and timing (section 5)
-Sign-off           ``eqi_port_eco`` SIGNOFF PASS, ``eqi_top`` SIGNOFF PASS
+Release            2.0 (1.2: run r08, commit 16f6cf7; 1.1: run r07, commit
+                   ac409f3; 1.0: run r06, commit 4906605)
+Release run        r10, not yet made
+``core_clk``       1.000 ns in func, 10 ns in shift
+Figures            Run r08 (release 1.2, 1.176 ns), hand-off checks PASS,
+                   views and timing (section 5)
 =================  ==========================================================
 
 2. Views
@@ -122,7 +126,7 @@ analysis, exceptions, drive and load) is copied as read.
 
 Because the arrivals differ between corners, each corner has files of its
 own. The reference registers of a corner are the same in both modes. They
-are listed below with their arrivals in run r08.
+are listed below with their arrivals in run r08 (release 1.2).
 
 =========  ======  ======================================================  ==========  ==========
 Level      Corner  Reference register (clock pin)                          Early (ps)  Late (ps)
@@ -138,21 +142,23 @@ eqi_top    FF      ``g_port[3].u_out_regs.desc_out_data[49]$_DFF_P_``      261.9
 eqi_top    FF      ``u_mgmt_rx.beat_data[26]$_DFF_P_``                     64.707      75.550
 =========  ======  ======================================================  ==========  ==========
 
-At the top the first register of each corner is on ``core_clk`` and the
-second on ``mgmt_clk``. The largest reconvergence credit is 8.6 ps in the
-partition at SS and FF and 37.8 ps at the top at FF. The head of each file
-repeats its own figures. Since release 1.2 the top's input-port registers
-are clocked ahead of its other registers, and the register nearest the mean
-arrival can fall in either group: at SS and TT the router takes one of
-port 7's input registers, which the tree left late, and at FF an output
-register. Sign-off chooses its own (``g_port[4].u_in_regs.port_desc_valid``
-at FF in run r08, 1.9 ps later than the one above).
+At the top the first register of each corner is on ``core_clk`` and the second
+on ``mgmt_clk``. The largest reconvergence credit is 8.6 ps in the partition
+at SS and FF and 37.8 ps at the top at FF. The head of each file repeats its
+own figures. The top's input-port registers are clocked ahead of its other
+registers (by 75 ps at SS in release 1.2 and 45 ps in release 2.0), and the
+register nearest the mean arrival can fall in either group. In run r08 the
+router took, at SS and TT, one of port 7's input registers, which the tree
+left late, and at FF an output register. Sign-off chooses its own
+(``g_port[4].u_in_regs.port_desc_valid`` at FF in run r08, 1.9 ps later than
+the one above).
 
 3.2 Other contents
 ------------------
 
 The reset inputs of the top, which count from the clock's source, the
-crossing bounds and the false paths are unchanged. The partition's files
+crossing bounds and the false paths are unchanged. The crossing bounds
+follow the core period, 1.000 ns in release 2.0. The partition's files
 keep the 10% derate on the register file. The files name the driving cell
 ``BUFx4_ASAP7_75t_R`` and a load of 10 fF, as the project's constraints do.
 
@@ -166,7 +172,8 @@ timing views. The hand-off session fails if its file sources anything or
 defines the helper. The check compares the worst setup and hold slack, the
 total negative slack and each port's worst setup and hold slack, and fails
 on any difference over 1 ps or on any missing input. The results of run r08
-are listed below, with the worst slacks, which were equal on both sides.
+(release 1.2, 1.176 ns) are listed below, with the worst slacks, which were
+equal on both sides.
 
 ================  ======  ==========  =========  ===============
 Level, mode       Corner  Setup (ps)  Hold (ps)  Port diff. (ps)

@@ -8,6 +8,10 @@
 Mudstone-EQI Release 1.1 ECO
 ==========================================
 
+Since release 2.0 the change of this ECO is part of the sources and main no
+longer builds the ECO, which is built from the commits of releases 1.1
+(ac409f3) and 1.2 (16f6cf7).
+
 1. Change
 =========
 
@@ -18,9 +22,10 @@ class queue, or to the dedicated queue that their entry already owns, while
 counting, eviction, drain, hold, idle detection and reclaim carry on. A core
 reset returns ``THRESHOLD`` to 0x10000, so migration is on after it.
 
-The change is made as an ECO on the routed partition of release 1.0. The
-sources of release 1.0 (rtl/, constraints/, flow/ and tb/) are not edited, and
-``make`` still rebuilds the release 1.0 databases of both levels.
+The change is made as an ECO on the routed partition of release 1.0. In the
+commits of releases 1.1 and 1.2 the sources of release 1.0 (rtl/,
+constraints/, flow/ and tb/) are not edited, and ``make`` there still
+rebuilds the release 1.0 databases of both levels.
 
 2. Logic
 ========
@@ -51,10 +56,11 @@ the one that every register write already has.
 3.1 Patched sources
 -------------------
 
-Every change to RTL, reference model and testbench is a patch in eco/patches.
-``make eco-tree`` copies rtl/ and tb/ to build/eco/tree and applies the patches
-in name order. The patched partition is synthesized from that copy by the
-synthesis script and settings of release 1.0.
+Every change to RTL, reference model and testbench is a patch in eco/patches
+of the release's commit. There, ``make eco-tree`` copies rtl/ and tb/ to
+build/eco/tree and applies the patches in name order. The patched partition
+is synthesized from that copy by the synthesis script and settings of
+release 1.0.
 
 3.2 Cone
 --------

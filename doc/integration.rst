@@ -118,19 +118,22 @@ delays.
 ============  =========  ==========  =================  ================
 Clock         Function   Shift       Setup uncertainty  Hold uncertainty
 ============  =========  ==========  =================  ================
-``core_clk``  1.176 ns   10 ns       35 ps              8 ps
+``core_clk``  1.000 ns   10 ns       35 ps              8 ps
 ``mgmt_clk``  2.0 ns     10 ns       60 ps              8 ps
 ============  =========  ==========  =================  ================
 
-The insertion delay from each clock pin to the block's port registers is
-listed below. It is their mean arrival, as measured by the whole sign-off of
-run r08 (release 1.2). The partition's own clock pin is driven early by its
+At 1.000 ns the pipe runs at 1 GHz and each port takes up to 1,000
+Mdesc/s. The insertion delay from each clock pin to the block's port
+registers is listed below. It is their mean arrival, as measured by the
+whole sign-off of run r08 (release 1.2 at 1.176 ns), and run r10 will give
+release 2.0's. The partition's own clock pin is driven early by its
 insertion delay (173 ps at SS), so the top's registers and the partitions'
-registers see one arrival. Since release 1.2 the top's input-port registers
-are clocked about 60 ps at SS (30 ps at FF) ahead of its other registers,
-to spare hold cells (Design Plan, section 4.1), and the mean arrival at the
-top's registers lies 22.8 ps ahead of the partitions' in the flat timing of
-the pipe at SS.
+registers see one arrival. The top's input-port registers are clocked ahead
+of its other registers to spare hold cells (Design Plan, section 4.1), by an
+offset of 45 ps at SS in release 2.0 (75 ps in release 1.2). In run r08 they
+lay about 60 ps at SS (30 ps at FF) ahead of the others, and the mean
+arrival at the top's registers lay 22.8 ps ahead of the partitions' in the
+flat timing of the pipe at SS.
 
 ============  ======  ======  ======
 Clock pin     SS      TT      FF
@@ -144,12 +147,13 @@ block, counted from the mean clock arrival at the block's port registers, that
 is the clock pin plus the insertion delay above. The chip's registers that
 face the block must therefore be balanced to that arrival. Every minimum delay
 is zero, so an input may change from the mean arrival on and an output changes
-no earlier than it. The port registers lie within 58.1 ps of their mean at
-SS, 43.4 ps at TT and 38.8 ps at FF on ``core_clk``, and within 3.0 ps on
-``mgmt_clk`` (run r08), each within 5% of its period (58.8 ps on
-``core_clk``). The input-port registers lie ahead of the mean and the
-output-port registers behind it. The management stream can be paused at any
-beat by either side.
+no earlier than it. The budgets are the same in ns as in release 1.2. The port
+registers must lie within 5% of the period of their mean, 50 ps on
+``core_clk`` and 100 ps on ``mgmt_clk``. The input-port registers lie ahead of
+the mean and the output-port registers behind it. In trial r09f, with the
+clock tree and global route of release 2.0 but no spare cells, the worst lay
+39.4 ps from the mean on ``core_clk``. The management stream can be paused at
+any beat by either side.
 
 5. Power
 ========
@@ -184,9 +188,9 @@ points on VDD and 408 on VSS in run r06). The chip's bump map must match
 this, or the drop must be analysed again on the chip's own map.
 
 The block's power and static drop are listed below. Every figure is that of
-the whole sign-off of run r08. The power is taken at TT (0.70 V) on the
-sustained workload, with each partition drawing the power of its own
-sign-off at its M6 pins.
+the whole sign-off of run r08 (release 1.2 at 1.176 ns). The power is taken at
+TT (0.70 V) on the sustained workload, with each partition drawing the power
+of its own sign-off at its M6 pins.
 
 ==========================  ================  ==================================
 Figure                      Value             Limit
@@ -232,12 +236,16 @@ Chains                  Clock         Flops  Polarity   Partition chains
 
 Chains 64 and 65 hold the top's input-port registers alone, which the clock
 tree reaches early. A load or unload of the longest chains takes 593 shift
-cycles, and the 70
-chains hold 29,326 flip-flops. ``scan_en`` must be held low in function. The
-scan inputs are then ignored and ``scan_out`` carries no function, so the chip
-must not capture ``scan_out`` outside a shift. The block's function
-constraints leave the setup of paths from ``scan_in`` and to ``scan_out``
-untimed for this reason.
+cycles, and the 70 chains hold 29,326 flip-flops. These counts are those of
+release 1.2. Release 2.0 adds 22 spare flip-flops to the chains of each
+partition and 20 to the top's chains 66 to 68, 196 in all, and its counts
+and polarities will come from run r10.
+
+``scan_en`` must be held low in function. The scan inputs are then ignored
+and ``scan_out`` carries no function, so the chip must not capture
+``scan_out`` outside a shift. The block's function constraints leave the
+setup of paths from ``scan_in`` and to ``scan_out`` untimed for this
+reason.
 
 7. Hand-off views
 =================
@@ -248,31 +256,31 @@ untimed for this reason.
 Level          Views
 =============  =========================================================================
 ``eqi_port``   GDS, abstract LEF, timing view at SS, TT and FF, netlist, SPEF, constraints
-``eqi_top``    GDS, netlist, SPEF, constraints
+``eqi_top``    GDS, abstract LEF, timing view at SS, TT and FF, netlist, SPEF, constraints
 =============  =========================================================================
 
 The register file ``fakeregfile_128x64`` has no layout in the kit. It is an
 empty cell in both GDS files, and the chip must place its own layout of the
-register file there. Both constraint files source the sign-off's SDC helper
-(``/opt/signoff/sdc.tcl``) for the mean clock arrival, which the chip's
-timing flow must provide or replace.
+register file there. The hand-off constraint files give every port delay
+as a number on the clock for each mode and corner, so they need no helper
+(Hand-off Views, section 3.1).
 
 8. Known limits
 ===============
 
 The limits below are known at this revision.
 
-* The register file has a typical timing view only. Its delays are derated
-  by 10%, and every figure through it is an estimate.
-* The worst hold slack at the top is +7.7 ps at FF (run r08), at the input
-  ports. It rests on every input changing no earlier than the mean clock
-  arrival (section 4), and on the register that the sign-off takes as that
-  mean's reference, which lies between the early input-port registers and
-  the others and can change with a small change of the layout. The flat
-  timing of the pipe gives +7.7 ps at FF at the same ends and +14.2 ps
-  across a partition edge.
-* The top's hold is met with 1,353 HB delay cells (run r08), 1,196 of them
-  before its input-port registers.
+* The register file has a typical timing view only. Its delays are derated by
+  10%, and every figure through it is an estimate.
+* In release 1.2 the worst hold slack at the top is +7.7 ps at FF (run r08),
+  at the input ports. It rests on every input changing no earlier than the
+  mean clock arrival (section 4), and on the register that the sign-off takes
+  as that mean's reference, which lies between the early input-port registers
+  and the others and can change with a small change of the layout. The flat
+  timing of the pipe gives +7.7 ps at FF at the same ends and +14.2 ps across
+  a partition edge.
+* The top's hold in release 1.2 is met with 1,353 HB delay cells (run r08),
+  1,196 of them before its input-port registers.
 * The sign-off DRC samples windows of the die (36 of 121 in the partition and
   231 of 1,152 in the top in runs r06 and r08). The sampled windows hold no
   V4.S.1, V4.S.2 or V4.S.3 marker, which earlier layouts showed beside the

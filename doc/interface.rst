@@ -36,7 +36,7 @@ Port p (0 to 7) uses bit slice p of each bus, for example
 ======================  ====  ===========  ==========  =====================================
 Port                    Dir   Width        Clock       Description
 ======================  ====  ===========  ==========  =====================================
-``core_clk``            in    1            -           Core clock, 850 MHz
+``core_clk``            in    1            -           Core clock, 1 GHz
 ``mgmt_clk``            in    1            -           Management clock, 500 MHz, asynchronous
 ``core_rst_n``          in    1            (async)     Core domain reset, active low
 ``mgmt_rst_n``          in    1            (async)     Management domain reset, active low
@@ -440,6 +440,21 @@ A port that receives a message with ``done`` clear and ``hop`` zero serves
 it and sets ``done``. Otherwise it decrements ``hop`` while ``done`` is clear.
 Every message passes all eight ports, one cycle each, and returns to the top.
 
+A ring hop between neighbouring partitions has 965 ps between its two
+registers at 1.000 ns, the period less 35 ps of setup uncertainty. It is
+split as 380 ps in the sender, 140 ps across the channel and 445 ps in the
+receiver, so the partition's constraints allow the time outside it given
+below.
+
+==================  ==============  ===========================================
+Port                Outside (max)   Split
+==================  ==============  ===========================================
+``ring_in_*``       520 ps          Sender and channel, 380 + 140 ps
+``ring_out_*``      585 ps          Channel and receiver, 140 + 445 ps
+==================  ==============  ===========================================
+
+Every minimum delay is zero, because each side keeps its own hold.
+
 6. Resets
 =========
 
@@ -501,4 +516,6 @@ Release  Change
 1.1      A ``THRESHOLD`` of zero turns migration off on its port (sections
          4.3 and 5.2). In release 1.0 it migrated every flow at its first
          descriptor that found a queue.
+2.0      ``core_clk`` at 1 GHz (1.000 ns, was 850 MHz), so each port takes up
+         to 1,000 Mdesc/s. The pins behave cycle for cycle as in release 1.1.
 =======  ==================================================================

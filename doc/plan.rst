@@ -22,9 +22,11 @@ least recently used order.
 The design is built on the ASAP7 PDK as one top level, ``eqi_top``, and one
 hardened partition, ``eqi_port``, which is placed eight times
 (``u_port0`` to ``u_port7``). Each partition holds nine
-``fakeregfile_128x64`` two-port macros, 72 in the pipe. The core clock runs
-at 850 MHz, so each port takes one descriptor and one dequeue event every
-cycle (850 Mdesc/s against 595 Mp/s for minimum-size 400G traffic).
+``fakeregfile_128x64`` two-port macros, 72 in the pipe. Release 2.0 is the
+1 GHz speed grade: the core clock runs at 1.000 ns, so each port takes one
+descriptor and one dequeue event every cycle (1,000 Mdesc/s against 595 Mp/s
+for minimum-size 400G traffic). The specification's limit of 1.176 ns
+(850 MHz) is met with the same pipeline, cycle for cycle at the pins.
 
 What is seen at the pins and in the registers is specified in the Mudstone-EQI
 Interface Specification. This plan gives the internal organisation, the
@@ -192,7 +194,7 @@ The clocks are listed below. Both clocks are asynchronous to each other.
 ============  ==========  ======  ===============================================
 Clock         Period      Mode    Domain
 ============  ==========  ======  ===============================================
-``core_clk``  1.176 ns    func    Partitions, every macro port, core side of the top
+``core_clk``  1.000 ns    func    Partitions, every macro port, core side of the top
 ``mgmt_clk``  2.0 ns      func    Management decoder, responder and FIFO sides
 both          10 ns       shift   Scan shift, ``scan_en`` held at 1
 ============  ==========  ======  ===============================================
@@ -206,7 +208,8 @@ tree drives every register and the nine macros. At the top, one ``core_clk``
 tree drives the port registers, the core side of the management logic and
 the eight partition clock pins. The partition's timing views carry its
 insertion delay as minimum and maximum clock-tree-path arcs on ``core_clk``
-(128 and 158 ps at SS), written from the routed partition, one corner a
+(131 and 163 ps at SS for a sharp clock edge at the pin, rising with the
+edge's slew, in release 2.0), written from the routed partition, one corner a
 session. The tree builder balances a sink by those arcs unless told to ignore
 them, so the partition pins are driven early by the partition's own tree and
 no figure is typed in. The figures are listed below (SS, estimated clock
@@ -220,6 +223,9 @@ Top ``core_clk``, r06      2,700 and 8     partition pins at 269-276 ps, top
                                            registers at 447-465 ps
 Top ``core_clk``, r08      2,700 and 8     input-port registers at 386-445 ps,
                                            other registers at 454-482 ps
+Top ``core_clk``, r09g     2,750 and 8     285-484 ps (builder's reading, gates
+                                           included), mean 447.5 ps at the
+                                           registers (sign-off)
 Top ``mgmt_clk``           240             latency 118-123 ps, skew 5 ps
 Flat ``core_clk``, r03     29,100          mean 435.9 ps at the top's registers,
                                            426.8 ps at the partitions', 9.1 ps apart
@@ -238,28 +244,38 @@ minimum delay of zero counts from the clock's mean arrival at the top's
 registers, and the 5% derates act on the whole latency at both ends,
 because the launch is timed from a reference register (the one nearest the
 mean) and shares no clock path with the capturing register in the timer's
-reading. With a balanced tree, about 390 ps at SS, an input register needs
-its data path to exceed the hold time (11 to 13 ps), the 8 ps of
-uncertainty and about 40 ps of derate spread. Its path from the pin is
+reading. With a balanced tree (about 390 ps at SS in release 1.0, 447 ps in
+release 2.0), an input register needs its data path to exceed the hold time
+(11 to 13 ps), the 8 ps of uncertainty and about 40 ps of derate spread
+(45 ps in release 2.0). Its path from the pin is
 about 28 ps, so each of the 944 input-port registers of ``core_clk`` needs
 40 to 70 ps of delay at SS and 27 to 46 ps in SS terms at FF, one or two
 delay cells each.
 
 Since release 1.2 the tree reaches the input-port registers
-(``g_port[*].u_in_regs``) 75 ps ahead of the balanced tree at SS, built as
-skew by the tree builder from a latency of -75 ps given on their clock
-pins. Their chains (64 and 65, section 4.3) hold no other register, so no
+(``g_port[*].u_in_regs``) ahead of the balanced tree at SS, built as skew by
+the tree builder from a negative latency given on their clock pins. The
+offset was 75 ps at 1.176 ns and is 45 ps at 1.000 ns, where the window is
+50 ps (below). Their chains (64 and 65, section 4.3) hold no other register, so no
 scan path runs from an early register to a balanced one except at a chain's
 scan output. The offset is bounded by the port-register rule of the
-sign-off: every register on a port path within 5% of the period (58.8 ps)
-of the port registers' mean, at every corner. With the input registers
+sign-off: every register on a port path within 5% of the period (50 ps at
+1.000 ns, 58.8 ps at 1.176 ns) of the port registers' mean, at every corner. With the input registers
 early and the output registers balanced, both groups sit about half the
-offset from that mean, so the offset can be at most about 90 ps at SS less
-the spread of each group. At 90 ps the input registers lay 70.6 ps from the
+offset from that mean, so the offset can be at most twice the window less
+the spread of each group (117.6 ps less the spread at 1.176 ns, 100 ps less
+the spread at 1.000 ns). At 90 ps the input registers lay 70.6 ps from the
 mean at SS and the rule failed, and at 75 ps the worst lay 49.4 ps from it
 (flow's reading). On the layout of release 1.2 sign-off reads 58.1 ps at
 SS, 43.4 ps at TT and 38.8 ps at FF, so at SS the offset has only 0.7 ps of
-headroom (Run r08, section 5). The offset shrinks at
+headroom (Run r08, section 5). At 1.000 ns that offset put the input
+registers 59.8 ps from the mean, over the 50 ps of the rule, and an offset of
+45 ps, with a trunk of strong buffers and leaf clusters within 60 um, keeps
+them within about 40 ps (Run r09, section 3). The derates on the top's
+latency, the cause of the input ports' hold delay, were not removed: a
+stronger trunk moved the latency by 22 ps at most, and the partition's
+insertion delay, to which the top's registers are balanced, rose when its
+tree was built from the strong buffers alone. The offset shrinks at
 FF with the cells' delays while the 8 ps of uncertainty does not, so at FF
 most input registers still need a delay cell. Most of these are added by the
 routed repair, because the clock-tree and global-route stages read both
@@ -473,8 +489,11 @@ sign-off's figure of the final run is given in the README.
 Both levels carry spare cells for a metal-only change. They are placed in
 islands by the floorplan, fixed, so that placement and legalization leave
 them, and named ``spare_<island>_<n>``. Each island has one ``TIELOx1`` tie
-cell (``spare_<island>_tie``) that holds every input of the island's spares
-on the net ``spare_<island>_low``, and the outputs are open. The gates and
+cell (``spare_<island>_tie``) that holds the inputs of the island's spare
+gates and the data inputs of its spare flip-flops on the net
+``spare_<island>_low``. The gates' outputs are open. A spare flip-flop's
+clock, scan enable, scan input and output are connected as section 4.3
+gives. The gates and
 tie cells are marked dont_touch, so that no repair sizes or removes them.
 The flip-flops are not, because the clock tree builder must connect their
 clock pins to its leaves and stops on a dont_touch register.
@@ -525,7 +544,10 @@ The top's islands stand six in the south strip, six in the north strip,
 five in the west strip and three in the east margin. The spare flip-flops in
 the west strip are on ``core_clk`` too. A fix in the management logic that
 needs a ``mgmt_clk`` register must move a spare's clock pin to a
-``mgmt_clk`` leaf, which is a metal change but unbalances that leaf.
+``mgmt_clk`` leaf and take the flip-flop out of its ``core_clk`` chain,
+joining its chain neighbours, because a chain changes clock nowhere but at
+its ends. Both are metal changes, but the leaf is then unbalanced by one
+sink and the flip-flop is left out of scan.
 
 6. Timing budgets
 =================
@@ -533,8 +555,9 @@ needs a ``mgmt_clk`` register must move a spare's clock pin to a
 Port budgets count from the mean clock arrival at the registers, so one
 balanced ``core_clk`` tree serves the top's registers, with its port registers
 within 5% of the period of their mean. The partitions' clock pins are driven
-early by the partition's own insertion delay, budgeted at 250 ps at SS, so
-that top and partition registers see one arrival.
+early by the partition's own insertion delay, budgeted at 250 ps at SS
+(sign-off reads a mean latency of 172 ps in the partition of release 2.0),
+so that top and partition registers see one arrival.
 
 The top's port budgets are listed below as the delay outside the block.
 
@@ -550,7 +573,7 @@ Interface              Budget    Register inside the top
 
 The partition is timed on its own, with budgets derived from the top's. A
 path that crosses the partition edge has one period less the setup
-uncertainty, 1,176 - 35 = 1,141 ps, between its two registers. The budget of
+uncertainty, 1,000 - 35 = 965 ps, between its two registers. The budget of
 a partition input is the time spent outside it: the clock-to-output of the
 sending register and the top's wiring up to the pin. The budget of an output
 is the top's wiring from the pin and the setup of the receiving register.
@@ -560,23 +583,25 @@ side keeps its own hold.
 =====================================  ==================================  =======  =======
 Partition ports                        Far end                             Outside  Inside
 =====================================  ==================================  =======  =======
-``desc_in_*``, ``deq_in_*``            Top input register, south strip     500 ps   641 ps
-``desc_out_*``, ``hold_mask``          Top output register, north strip    500 ps   641 ps
-``ring_in_*``                          Neighbour's ring output             590 ps   551 ps
-``ring_out_*``                         Neighbour's ring input              691 ps   450 ps
-``core_rst_n``, ``epoch_tick``         Top register beside the partition   500 ps   641 ps
-``migrate_pulse``, ``reclaim_pulse``   Statistics counters, west end       700 ps   441 ps
-``scan_*`` in func                     Top pins                            500 ps   641 ps
-Every port in shift                    Top pins, with 1.0 ns of wiring     4.0 ns   6.0 ns
+``desc_in_*``, ``deq_in_*``            Top input register, south strip     500 ps   465 ps
+``desc_out_*``, ``hold_mask``          Top output register, north strip    500 ps   465 ps
+``ring_in_*``                          Neighbour's ring output             520 ps   445 ps
+``ring_out_*``                         Neighbour's ring input              585 ps   380 ps
+``core_rst_n``, ``epoch_tick``         Top register beside the partition   500 ps   465 ps
+``migrate_pulse``, ``reclaim_pulse``   Statistics counters, west end       700 ps   265 ps
+``scan_*`` in func                     Top pins                            500 ps   465 ps
+Every port in shift                    Top pins, with 1.0 ns of wiring     4.0 ns   5.965 ns
 =====================================  ==================================  =======  =======
 
 The 500 ps outside covers the far row: the north row's inputs cross the south
 row on M7 (about 115 um with repeaters and the register's clock-to-output,
 some 200 ps), and the south row's outputs cross the north row alike. For the
 ring, with S from the sender's register to its pin, W across the 10 um
-channel and R from the receiver's pin to its register, S + W + R = 1,141 ps.
-With S = 450 ps, W = 140 ps and R = 551 ps, the input budget is S + W = 590 ps
-and the output budget W + R = 691 ps. The statistics pulses travel up to the
+channel and R from the receiver's pin to its register, S + W + R = 965 ps.
+With S = 380 ps, W = 140 ps and R = 445 ps, the input budget is S + W = 520 ps
+and the output budget W + R = 585 ps. At 1.176 ns the split was S = 450 ps
+and R = 551 ps. The channel's 140 ps is kept, and the sender and the
+receiver gave up 70 ps and 106 ps of the 176 ps. The statistics pulses travel up to the
 die's width to the counters in the west strip, so the top keeps 700 ps for
 them.
 
@@ -591,32 +616,57 @@ both modes, selected by the mode name.
 Each of synthesis, placement, clock tree and global route must end with a
 setup slack at SS of at least its margin, and the flow stops at a stage that
 does not (``reports/gate_STAGE.txt``). A margin is at least the slack that
-the level loses from that stage to sign-off. The shifts measured in run r05
-are listed below, with the margins set from them. A negative shift means that
-sign-off read more slack than the stage. Synthesis is judged by the synthesis
-tool's estimate of the layout.
+the level loses from that stage to sign-off. At 1.000 ns the shifts were
+measured again on run r09g, the development build of release 2.0 with its
+spare cells (sign-off's slack and clock checks: +25.2 ps in the partition,
++50.9 ps at the top). They are listed below with the margins. A negative
+shift means that sign-off read more slack than the stage. Synthesis is
+judged by the synthesis tool's estimate of the layout.
 
 ==========  =========  ===================  ===================  =========
 Stage       Level      Stage slack (ps)     Shift to sign-off    Margin
 ==========  =========  ===================  ===================  =========
-synthesis   partition  +3.5                 -35.1                0 ps
-placement   partition  +73.7                +35.1                40 ps
-clock tree  partition  +25.8                -12.8                10 ps
-global rt.  partition  +35.9                -2.7                 5 ps
-synthesis   top        +5.1                 -177.5               0 ps
-placement   top        +263.6               +81.0                90 ps
-clock tree  top        +207.1               +24.5                30 ps
-global rt.  top        +171.1               -11.5                5 ps
+synthesis   partition  +2.8                 -22.4                0 ps
+placement   partition  +62.5                +37.3                40 ps
+clock tree  partition  +25.4                +0.2                 10 ps
+global rt.  partition  +23.9                -1.3                 5 ps
+synthesis   top        +1.3                 -49.6                0 ps
+placement   top        +131.8               +80.9                90 ps
+clock tree  top        +57.5                +6.6                 30 ps
+global rt.  top        +41.6                -9.3                 5 ps
 ==========  =========  ===================  ===================  =========
 
-The sign-off slacks of run r05 are +38.6 ps (partition) and +182.6 ps (top).
-The placement and clock-tree margins grew from run r02 (25, 40 and 10 ps),
-because the top's hold repair now adds fewer cells and setup at placement
-reads higher against a sign-off slack that moved less. The clock-tree and
-global-route margins of the partition and the global-route margin of the top
-keep their values, where sign-off read more slack than the stage. The
-project's own stage-gate script checks every margin against the shifts of
-the latest sign-off.
+Every margin of release 1.2 still covers its shift at 1.000 ns, so the
+margins keep their values. The top's placement shift is large because its
+placement repair works on estimated wires across the strips and the
+partition rows, which the routed repair then shortens. In the trials
+without spare cells the top's placement read +83.3 ps against +72.7 ps at
+sign-off (Run r09, section 1). The project's own stage-gate script checks
+every margin against the shifts of the latest sign-off.
+
+The routed repair keeps hold above its own margin on its own extraction.
+At 1.000 ns sign-off first read the top's input-port ends at FF up to 14 ps
+below the repair's reading. The cause was the port budgets' reference
+register, which the repair chose when it read the constraints, before
+extraction, while sign-off chooses it on the extracted tree. The repair now
+reads the constraints again after extraction. On the development build of
+release 2.0 the shift (repair's slack less sign-off's) over sign-off's 1,000
+worst hold ends at FF is listed below, and the top's margin is the largest,
+6.4 ps, rounded up to 7 ps.
+
+=================  =====  =======  =======  =======
+Ends at FF         Ends   Mean     p99      Most
+=================  =====  =======  =======  =======
+Input ports        531    0.0 ps   -        5.0 ps
+Scan inputs        328    0.4 ps   -        6.4 ps
+Others             82     1.2 ps   -        4.4 ps
+All                941    0.2 ps   4.8 ps   6.4 ps
+=================  =====  =======  =======  =======
+
+Of sign-off's 1,000 worst ends, 59 were not among the repair's 1,000 worst
+and are left out. With a margin of 7 ps the top keeps 1,158 hold cells and
+sign-off reads +2.6 ps at FF. The partition keeps its margin of 8 ps, set
+for the flat timing of the pipe.
 
 7. Sizes
 ========
@@ -652,6 +702,12 @@ its long wires between the strips and the partition pins.
 The RTL is frozen at this revision, and with it the outlines below. After
 freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit.
+
+Release 2.0 freezes its RTL again: the sources of release 1.1, with the
+threshold change applied to them, and no change for 1 GHz, because every
+path class of the partition met 1.000 ns after routing (Run r09, section 2).
+The outlines are unchanged. The flow now takes the partition's outline as
+given, where it had sized it from synthesis, which at 1 GHz grew it.
 
 =============  ======================  ===========  ==================================
 Level          Outline                 Area         Utilization (run r02)

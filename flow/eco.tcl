@@ -11,6 +11,13 @@ set reports [file join [file dirname $output] reports]
 file mkdir $reports
 
 extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
+
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read again on the extracted tree, as sign-off reads
+# them. Chosen before extraction, it read the top's input-port ends at FF up
+# to 14 ps better than sign-off.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set before [list [worst_slack -max] [worst_slack -min]]
 puts "eco: before repair, setup WNS [lindex $before 0] ps, hold WNS [lindex $before 1] ps"
 
@@ -21,9 +28,7 @@ remove_fillers
 repair_electrical
 repair_timing -setup -setup_margin $settings(eco_setup_margin)
 
-set hold_margin $settings(eco_hold_margin)
-if {[info exists settings(eco_hold_margin,$corners)]} { set hold_margin $settings(eco_hold_margin,$corners) }
-repair_hold $hold_margin eco
+repair_hold $settings(eco_hold_margin) eco
 
 source [file join [file dirname [info script]] join_strips.tcl]
 detailed_placement

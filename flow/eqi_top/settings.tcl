@@ -76,11 +76,8 @@ set settings(margin,grt)          5
 set settings(hold_options,eco)    -hold_missed_only
 
 # ---------------------------------------------------------------- routed repair
-# Hold is kept 11 ps above zero: the largest shift from the routed repair's
-# reading to sign-off's over the 1,000 worst hold ends at 1.176 ns, rounded
-# up (Layout flow, section 5.2). At 1.000 ns sign-off reads the input-port
-# ends at FF up to 13 ps below the repair, most of it in the clock's trunk,
-# so the FF session keeps 14 ps.
+# Hold is kept 7 ps above zero: the largest shift at FF from the routed
+# repair's reading to sign-off's over sign-off's 1,000 worst hold ends,
+# 6.4 ps, rounded up (Design Plan, section 6.1).
 set settings(eco_setup_margin)    10
-set settings(eco_hold_margin)     11
-set settings(eco_hold_margin,ff)  14
+set settings(eco_hold_margin)     7

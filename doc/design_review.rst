@@ -237,3 +237,57 @@ H7    A change of the routed repair's        minor     The sessions are a word o
 H8    Section 5.2 cited a run record that    minor     Run r08's record is written with the        Run r08 record
       did not exist yet                                release run
 ====  =====================================  ========  ==========================================  ==========================================
+
+6. Review of release 2.0
+========================
+
+The 1 GHz changes of the Design Plan (sections 1, 4.1, 4.3, 5.5, 6, 6.1 and
+7.1), with the trial figures of run r09, were read against the requirements
+in a review kept apart from their writing. Cases worked through: the UPD
+loop with back-to-back descriptors of one set, a port register at each
+corner against the 50 ps window, a scan path through a spare flip-flop in
+shift mode, and the static drop at the 1 GHz power. The loop met 1.000 ns by
+25 ps or more with no RTL change, the window held at every corner with the
+figures given, and the drop scaled to 1 GHz stays within both shares. The
+table below lists the faults shown.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix                                         Covered by
+====  =====================================  ========  ==========================================  ==========================================
+G1    Section 5.5 said the tie net holds     serious   The text gives the connections as built:    Scan shift through every chain of both
+      every input of the spares, so a spare            the tie holds the gates' inputs and the     levels with the spares (make scan-shift-
+      flip-flop's scan input and enable                flip-flops' data inputs; clock, scan        port, scan-shift-top)
+      would be low and shift would load                enable, scan input and output are on
+      zeros into its chain                             core_clk, scan_en and the chain
+G2    A west-strip spare flip-flop moved to  moderate  Section 5.5 states that such a change must  None: open for the first ECO that uses a
+      a mgmt_clk leaf would stay in a                  also take the flip-flop out of its chain    west-strip flip-flop
+      core_clk chain and break shift hold              and join its neighbours. No mgmt_clk spare
+      by some 300 ps, which no check                   flip-flop is added in release 2.0
+      between the clocks reports
+G3    The FF hold margin of 14 ps stood 1    moderate  The cause was found (the reference          Sign-off hold at FF and the end-by-end
+      ps over a shift read on the worst                register chosen before extraction); the     shift on the release layout
+      ends only                                        repair reads the constraints again and the
+                                                       margin is 7 ps from an end-by-end shift of
+                                                       6.4 ps at most (section 6.1)
+G4    The partition's insertion delay was    moderate  Section 4.1 gives the arcs of release 2.0   Flat timing of the pipe at SS and FF on
+      given as 128/158, 167, 171-186 ps and            and section 6 sign-off's mean latency       the release run
+      a 250 ps budget, so a crossing's hold            beside the budget
+      loss could not be worked out
+G5    Section 7.1 said synthesis grew the    moderate  None needed: the floorplan rules measured   Floorplan rules of both levels (CI and
+      outline at 1 GHz, yet gave no                    52.1% with the spares, under the 53% start  sign-off)
+      starting utilization for the frozen
+      outline
+G6    The hold estimate of section 4.1 used  minor     The text gives 447 ps and 45 ps of derate   Hold cells of the release run
+      release 1.0's 390 ps latency                     spread for release 2.0
+G7    The offset bound of about 90 ps        minor     Restated as twice the window less each      Port skew of the release run at every
+      fitted neither period                            group's spread                              corner
+G8    The ring budgets were said to shrink   minor     The text gives the two shares (70 and 106   None (text)
+      in proportion, which they do not                 ps)
+G9    The shift row of the partition         minor     The inside figure is 5.965 ns               None (text)
+      budgets added to 10.0 ns with no
+      uncertainty
+G10   A top island holds one inverter,       minor     None: a second inverter is taken from a     None
+      which the mux cell's select takes, so            neighbouring island, at the cost of a
+      a fix that needs both cannot be made             longer wire
+      from one island
+====  =====================================  ========  ==========================================  ==========================================

@@ -35,11 +35,11 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 
 if {$stage eq "routed"} {
   read_spef $spef
-  with_output_to_variable annotation { report_parasitic_annotation }
-  set unannotated [expr {[regexp {(\d+) unannotated} $annotation -> found] ? $found : -1}]
+  source [file join [file dirname [info script]] unannotated.tcl]
+  set unannotated [unannotated_drivers]
   set nets [llength [get_nets *]]
   if {$unannotated < 0 || 100.0 * $unannotated / $nets > 1.0} {
-    stop "$unannotated of $nets nets without parasitics from $spef"
+    stop "$unannotated of $nets nets' drivers without parasitics from $spef"
   }
 } else {
   estimate_parasitics -placement

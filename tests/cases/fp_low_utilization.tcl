@@ -10,7 +10,7 @@ set index 0
 set removed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
   if {[incr index] % 5 == 0} {
     odb::dbInst_destroy $inst
     incr removed

@@ -331,8 +331,9 @@ The changes from release 1.2 are the following:
   ``rtl/`` and main no longer builds the ECO
 - the top's clock tree with the input-port registers 45 ps early (was
   75 ps), a trunk of strong buffers from a ``BUFx24`` root and leaf clusters
-  within 60 um, no hold repair at the top's global route, and the top's
-  placement margin at 20 ps (Layout Flow, sections 4.7 and 5)
+  within 60 um, no hold repair at the top's global route, and a routed
+  repair that reads the constraints again on the extracted tree, with a
+  hold margin of 7 ps at the top (Layout Flow, sections 4.7 and 5)
 - spare cells in both levels, 187 in the partition and 180 in the top
   (Design Plan, section 5.5)
 

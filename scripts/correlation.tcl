@@ -203,8 +203,8 @@ if {[catch {extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)} mes
 }
 
 # A database without detailed routes leaves nets without parasitics.
-with_output_to_variable annotation { report_parasitic_annotation }
-set unannotated [expr {[regexp {(\d+) unannotated} $annotation -> found] ? $found : -1}]
+source [file join [file dirname [info script]] unannotated.tcl]
+set unannotated [unannotated_drivers]
 set nets [llength [get_nets *]]
 set unannotated_share [expr {100.0 * $unannotated / $nets}]
 set annotated [expr {$unannotated >= 0 && $unannotated_share <= $unannotated_pct}]

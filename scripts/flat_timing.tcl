@@ -190,9 +190,8 @@ proc figure {key value} { dict set ::flat(figures) $key $value }
 set prefix $flat(out)/$flat(session)
 
 # ---------------------------------------------------------------- annotation
-tee -variable annotation {report_parasitic_annotation}
-set unannotated -1
-regexp {(\d+) unannotated} $annotation -> unannotated
+source [file join [file dirname [info script]] unannotated.tcl]
+set unannotated [unannotated_drivers]
 set nets [llength [get_nets -hierarchical *]]
 set share [expr {100.0 * $unannotated / $nets}]
 report_parasitic_annotation -report_unannotated > ${prefix}_unannotated.rpt

@@ -24,10 +24,11 @@ top of ``build/flow/eqi_port`` and ``build/flow/eqi_top``, and the
 constraint files give ``core_clk`` its period of 1.000 ns. The views of
 releases 1.0 to 1.2 are made by ``make handoff`` from their own commits.
 
-The release run of release 2.0 is r10, which has not been made. The figures
-in this document are therefore those of run r08, the release run of release
-1.2 at 1.176 ns, in which ``make signoff`` and then ``make handoff`` ran from
-a clean checkout of commit 16f6cf7. Run r10 will renew them.
+The release run of release 2.0 is r10, in which ``make handoff`` built and
+checked the views of both levels at 1.000 ns (12 timing sessions within
+1.0 ps of the project's constraints). The detailed figures below are still
+those of run r08, the release run of release 1.2 at 1.176 ns, and were not
+renewed from run r10.
 
 The release fields are listed below.
 

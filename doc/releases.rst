@@ -317,8 +317,8 @@ in the README.
 
 Release 2.0 is the 1 GHz speed grade. It is the pipe of release 1.2, cycle
 for cycle at its pins, closed at a ``core_clk`` period of 1.000 ns (was
-1.176 ns) at both levels. Its sign-off will be run r10, which has not been
-made.
+1.176 ns) at both levels. Its sign-off is run r10 (SIGNOFF PASS at both
+levels), with the flat hold of the pipe at FF open (Run r10, section 3).
 
 The changes from release 1.2 are the following:
 

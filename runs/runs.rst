@@ -37,6 +37,12 @@ r07    eqi_top   ECO 1.1     +182.5     0         +15.4      -         0      2,
 r08    eqi_port  sign-off    +38.6      0         +14.9      0         0      2,806.1      r08_release
 r08    eqi_port  ECO 1.1     +38.4      0         +14.9      -         0      2,807.7      r08_release
 r08    eqi_top   sign-off    +149.2     0         +7.7       0         0      2,300.2      r08_release
+r09a   eqi_port  routed      +33.5      0         +14.5      -         -      -            r09_1ghz_trials
+r09a   eqi_top   routed      +72.7      0         -12.4      -         -      -            r09_1ghz_trials
+r09g   eqi_port  routed      +25.2      0         +13.1      -         -      -            r09_1ghz_trials
+r09g   eqi_top   routed      +50.9      0         -2.1       -         -      -            r09_1ghz_trials
+r10    eqi_port  sign-off    +25.2      0         +13.1      0         0      2,837.4      r10_release
+r10    eqi_top   sign-off    +50.9      0         +2.6       0         0      2,406.0      r10_release
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not
@@ -56,3 +62,6 @@ The r08 rows are release 1.2: release 1.0's partition and its ECO rebuilt
 DEF for DEF and signed off again, and the top rebuilt from its placement on
 with the early input registers and the routed repair of release 1.2 (1,353
 hold cells against 4,250).
+
+The r09 rows are trials at 1.000 ns with the sign-off's slack and clock
+checks alone. The r10 rows are release 2.0, both levels at 1.000 ns.

@@ -26,7 +26,7 @@ Release  Design commit  Run   Change
                               on the routed partition
 1.2      16f6cf7        r08   The top's hold cells removed by cause, with the
                               partition of release 1.1
-2.0      -              r10   ``core_clk`` at 1.000 ns, release 1.1's function
+2.0      10fc86d        r10   ``core_clk`` at 1.000 ns, release 1.1's function
                               in the sources, spare cells (section 4)
 =======  =============  ====  ===================================================
 

@@ -61,7 +61,7 @@ Each release is listed below with the commits and the run behind its figures.
 | 1.0 | 4906605 | 263aaba | r06 | first release: both levels signed off |
 | 1.1 | ac409f3 | 606c903 | r07 | `THRESHOLD` of zero turns migration off, ECO on the routed partition |
 | 1.2 | 16f6cf7 | 28e16e8 | r08 | the top's hold cells removed by cause, partition of release 1.1 |
-| 2.0 | 10fc86d | this commit | r10 | 1 GHz speed grade, release 1.1's function in the sources, spare cells |
+| 2.0 | 10fc86d | 7163fb5 | r10 | 1 GHz speed grade, release 1.1's function in the sources, spare cells |
 
 The full tables of every release are in [Releases](doc/releases.rst), and
 each release builds with `make signoff` from its own design commit. Releases

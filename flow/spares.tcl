@@ -101,15 +101,22 @@ proc nearest_distances {centres} {
   return $distances
 }
 
-set sum_x 0.0
-set sum_y 0.0
-foreach point $points {
-  set sum_x [expr {$sum_x + [lindex $point 0]}]
-  set sum_y [expr {$sum_y + [lindex $point 1]}]
+# The sample point nearest the mean of a set of points
+proc central_point {members} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $members { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
+  set mx [expr {$sx / [llength $members]}]
+  set my [expr {$sy / [llength $members]}]
+  set best Inf
+  foreach point $members {
+    set d [expr {hypot([lindex $point 0] - $mx, [lindex $point 1] - $my)}]
+    if {$d < $best} { set best $d; set nearest $point }
+  }
+  return $nearest
 }
-set mean [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-set to_mean [nearest_distances [list $mean]]
-set centres [list [lindex $points [lsearch -exact $to_mean [tcl::mathfunc::min {*}$to_mean]]]]
+
+set centres [list [central_point $points]]
 
 # ---------------------------------------------------------------- seeding
 set distances [nearest_distances $centres]
@@ -151,17 +158,7 @@ proc balance {centres} {
     set moved {}
     for {set i 0} {$i < $count} {incr i} {
       if {![llength $members($i)]} { lappend moved [lindex $centres $i]; continue }
-      set sx 0.0
-      set sy 0.0
-      foreach point $members($i) { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
-      set mx [expr {$sx / [llength $members($i)]}]
-      set my [expr {$sy / [llength $members($i)]}]
-      set best Inf
-      foreach point $members($i) {
-        set d [expr {hypot([lindex $point 0] - $mx, [lindex $point 1] - $my)}]
-        if {$d < $best} { set best $d; set nearest $point }
-      }
-      lappend moved $nearest
+      lappend moved [central_point $members($i)]
     }
     set centres $moved
   }

@@ -64,8 +64,16 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
 }
 set_load 10 [all_outputs]
 
+# Port budgets count from the mean clock arrival at the top's own registers,
+# those outside the partitions. A flat session of the pipe also holds the
+# partitions' registers, which the helper would count, so such a session
+# names the top's reference register itself in port_reference.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
+if {[info exists ::port_reference]} {
+  set core [list -clock core_clk -reference_pin [get_pins $::port_reference]]
+} else {
+  set core [at_mean_arrival core_clk]
+}
 set mgmt [at_mean_arrival mgmt_clk]
 
 # ============================================================================

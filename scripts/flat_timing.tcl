@@ -95,6 +95,12 @@ if {![info exists ::env(FLAT_MODE)]} {
   }
   puts ""
   dict for {session figures} $results {
+    if {[dict exists $figures reference]} {
+      puts "reference register of the port budgets, $session: [dict get $figures reference]"
+    }
+  }
+  puts ""
+  dict for {session figures} $results {
     puts "worst path across a partition edge, $session"
     puts "  setup [dict get $figures edge_setup_path]"
     puts "  hold  [dict get $figures edge_hold_path]"
@@ -168,13 +174,37 @@ foreach partition $flat(partitions) {
   read_spef -path [get_full_name $partition] $flat(port_spef)
 }
 
+set flat(figures) [dict create]
+proc figure {key value} { dict set ::flat(figures) $key $value }
+
 # ---------------------------------------------------------------- constraints
-# The constraints' helper counts port delays from the mean clock arrival only
-# once it is told that the tree is built.
-set ::clock_tree_built [expr {$flat(clocks) eq "propagated"}]
+# Port budgets count from the mean core_clk arrival at the top's own
+# registers (Integration Notes, section 4). The constraints' helper would
+# count the partitions' registers as well, so the clocks are first read
+# without port references, the top's register nearest that mean is found
+# on the built tree, and the constraints are read again naming it.
+source [file join [file dirname [info script]] register_arrival.tcl]
 set ::SIGNOFF_MODE $flat(mode)
+set ::clock_tree_built 0
 read_sdc $flat(sdc)
-if {$flat(clocks) eq "propagated"} { set_propagated_clock [all_clocks] }
+if {$flat(clocks) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+  set top_arrival [dict filter [register_arrivals core_clk pin] script {name time} {
+    expr {![string match u_port*/* $name]}
+  }]
+  if {![dict size $top_arrival]} {
+    row 0 reference_$flat(session) "no core_clk register of the top has an arrival"
+    exit 1
+  }
+  set reference [nearest_to_mean $top_arrival]
+  set ::port_reference [get_pins $reference]
+  lassign [spread $top_arrival] least mean most
+  figure reference [format "%s, %.1f ps, mean of the top's %d registers %.1f ps" \
+    $reference [dict get $top_arrival $reference] [dict size $top_arrival] $mean]
+  set ::clock_tree_built 1
+  read_sdc $flat(sdc)
+  set_propagated_clock [all_clocks]
+}
 
 # The register file has only a typical view. Its 10% derate stands in the
 # partition's constraints, which a flat run does not read.
@@ -185,8 +215,6 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Timing
 # ============================================================================
 
-set flat(figures) [dict create]
-proc figure {key value} { dict set ::flat(figures) $key $value }
 set prefix $flat(out)/$flat(session)
 
 # ---------------------------------------------------------------- annotation
@@ -216,7 +244,6 @@ foreach {check side} {setup max hold min} {
 # from the first, and the partitions' pins are meant to be driven early enough
 # that both are one arrival. Judged at SS in function, reported everywhere.
 if {$flat(clocks) eq "propagated"} {
-  source [file join [file dirname [info script]] register_arrival.tcl]
   set arrival [register_arrivals core_clk]
   set sides [dict create \
     top  [dict filter $arrival script {name time} { expr {![string match u_port*/* $name]} }] \

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 
-extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
+load_parasitics extract
 
 # ---------------------------------------------------------------- supply pins
 # The top's drop analysis draws a block's current at the middle of each of

@@ -10,14 +10,7 @@ source [file join [file dirname [info script]] load.tcl]
 set reports [file join [file dirname $output] reports]
 file mkdir $reports
 
-extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
-
-# The port budgets' reference register is chosen when the constraints are
-# read, so they are read again on the extracted tree, as sign-off reads
-# them. Chosen before extraction, it read the top's input-port ends at FF up
-# to 14 ps better than sign-off.
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+load_parasitics extract
 set before [list [worst_slack -max] [worst_slack -min]]
 puts "eco: before repair, setup WNS [lindex $before 0] ps, hold WNS [lindex $before 1] ps"
 
@@ -41,7 +34,7 @@ filler_placement $tech(fill_cells)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
+load_parasitics extract
 puts "eco: after repair, setup WNS [worst_slack -max] ps, hold WNS [worst_slack -min] ps"
 
 write_db  $output.odb

@@ -14,7 +14,7 @@ write_verilog $output.v
 write_verilog -include_pwr_gnd $output.pg.v
 
 # ---------------------------------------------------------------- extraction
-extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
+load_parasitics extract
 write_spef $output.spef
 
 # ---------------------------------------------------------------- timing

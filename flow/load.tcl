@@ -45,6 +45,24 @@ if {$clocks_built} { set_propagated_clock [all_clocks] }
 source $tech(rc)
 set_dont_use $tech(dont_use)
 
+# ---------------------------------------------------------------- parasitics
+# The port budgets' reference register is chosen from the clock arrivals
+# when the constraints are read. Behind the tree they are read again once
+# the wires are extracted or read, so that every stage and script takes the
+# register that sign-off takes. Chosen before extraction, it moved the top's
+# input-port ends at FF by up to 14 ps.
+proc load_parasitics {source} {
+  global tech
+  switch $source {
+    extract { extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing }
+    default { read_spef $source }
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # ---------------------------------------------------------------- routing layers
 # Placement judges congestion from global routes, so the layers hold from the
 # first stage that has tracks.

@@ -10,7 +10,7 @@ file mkdir $views
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing
+load_parasitics extract
 
 # ---------------------------------------------------------------- timing view
 # One corner a session, as for the partition: with several loaded, every view

@@ -198,7 +198,7 @@ if {!$same_netlist} {
 }
 
 # ---------------------------------------------------------------- extraction
-if {[catch {extract_parasitics -for_timing -ext_model_file $tech(rcx_rules)} message]} {
+if {[catch {load_parasitics extract} message]} {
   stop extraction "$::env(FLOW_INPUT): $message"
 }
 

@@ -41,8 +41,7 @@ puts "figures: $level from $input, parasitics: $parasitics"
 switch $parasitics {
   placement    { estimate_parasitics -placement }
   global_route { estimate_parasitics -global_routing }
-  extract      { extract_parasitics -for_timing -ext_model_file $tech(rcx_rules) }
-  default      { read_spef $parasitics }
+  default      { load_parasitics $parasitics }
 }
 set_propagated_clock [all_clocks]
 

@@ -34,7 +34,7 @@ if {$stage eq "routed"} { set ::env(FLOW_CLOCKS_BUILT) 1 }
 source [file join [file dirname [info script]] .. flow load.tcl]
 
 if {$stage eq "routed"} {
-  read_spef $spef
+  load_parasitics $spef
   source [file join [file dirname [info script]] unannotated.tcl]
   set unannotated [unannotated_drivers]
   set nets [llength [get_nets *]]

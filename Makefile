@@ -186,7 +186,7 @@ ci-selftest-layout:
 # own scripts. Only SIGNOFF PASS counts for a level.
 
 SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top xcheck \
-                 flat-timing layout-figures hold-cells slvt-share correlation stage-gates selftest-routed \
+                 flat-timing layout-figures hold-cells hold-shift slvt-share correlation stage-gates selftest-routed \
                  ir-map enables enables-selftest
 
 signoff: layout eqi_port-abstract
@@ -206,7 +206,7 @@ signoff-floorplan-port: ci-floorplan-port
 signoff-floorplan-top: ci-floorplan-top
 
 # The project's own scripts, on the routed levels and sign-off's results
-$(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures hold-cells slvt-share correlation \
+$(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures hold-cells hold-shift slvt-share correlation \
   stage-gates ir-map enables enables-selftest): signoff-%: %
 
 # The self-test cases that need both levels signed off

@@ -201,6 +201,32 @@ if {$flat(clocks) eq "propagated"} {
   lassign [spread $top_arrival] least mean most
   figure reference [format "%s, %.1f ps, mean of the top's %d registers %.1f ps" \
     $reference [dict get $top_arrival $reference] [dict size $top_arrival] $mean]
+
+  # Registers tied near the mean can launch a few ps apart, as their early
+  # and late arrivals spread differently. The register that the top's own
+  # sign-off took in this mode and corner must launch within 0.5 ps of this
+  # one, early and late.
+  set effective [file join $flat(top) timing $flat(mode) $flat(corner) effective.sdc]
+  set signoff_reference ""
+  if {[file exists $effective]} {
+    set stream [open $effective]
+    regexp {clock \[get_clocks \{core_clk\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} [read $stream] -> signoff_reference
+    close $stream
+  }
+  if {$signoff_reference eq ""} {
+    figure verdict_reference_$flat(session) [list 0 "no core_clk reference pin in $effective"]
+  } else {
+    set gaps {}
+    foreach side {min max} {
+      set ours   [get_property [get_pins $reference] arrival_${side}_rise]
+      set theirs [get_property [get_pins $signoff_reference] arrival_${side}_rise]
+      lappend gaps [expr {$ours - $theirs}]
+    }
+    lassign $gaps early late
+    figure verdict_reference_$flat(session) [list [expr {abs($early) <= 0.5 && abs($late) <= 0.5}] \
+      [format "%s against sign-off's %s: early %+.2f ps, late %+.2f ps, at most 0.5" \
+        $reference $signoff_reference $early $late]]
+  }
   set ::clock_tree_built 1
   read_sdc $flat(sdc)
   set_propagated_clock [all_clocks]

@@ -375,8 +375,10 @@ selftest-handoff_chip_track: selftest-%: eqi_top-dpl
 # partition's netlist spoiled. make signoff runs it after the sign-off; CI,
 # which routes neither level whole, does not.
 
-ROUTED_CASES := flat_late_partition_clock
+ROUTED_CASES := flat_late_partition_clock flat_other_reference hold_shift_no_margin
 expect.flat_late_partition_clock := arrival_func_SS
+expect.flat_other_reference      := reference_func_SS
+expect.hold_shift_no_margin      := shift_ff
 
 .PHONY: check-selftest-routed $(addprefix selftest-,$(ROUTED_CASES))
 
@@ -389,4 +391,21 @@ selftest-flat_late_partition_clock: selftest-%:
 	@cp $(SIGNOFF_OUT)/eqi_port/parasitics/SS.spef $(case_dir)/port/parasitics/SS.spef
 	@$(call caught,env TECH_TCL=$(TECH_DIR)/tech.tcl THREADS=$(THREADS) FLAT_PNR="$(PNR)" FLAT_OUT=$(case_dir)/flat \
 	  FLAT_TOP=$(SIGNOFF_OUT)/eqi_top FLAT_PORT=$(case_dir)/port FLAT_MODES=func FLAT_CORNERS=SS \
+	  $(PNR) scripts/flat_timing.tcl,$(case_dir)/flat.log,$(expect.$*))
+
+# A repair margin of zero against the top's measured shift
+selftest-hold_shift_no_margin: selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)
+	@$(call caught,$(call hold_shift,eqi_top,SHIFT_OUT=$(case_dir)/shift SHIFT_CORNERS=ff SHIFT_MARGIN=0),$(case_dir)/shift.log,$(expect.$*))
+
+# The top's sign-off constraints spoiled to name another reference register,
+# which the flat run's own reference must not match
+selftest-flat_other_reference: selftest-%:
+	@rm -rf $(case_dir) && mkdir -p $(case_dir)/top/timing/func/SS
+	@ln -s $(abspath $(SIGNOFF_OUT)/eqi_top/layout) $(abspath $(SIGNOFF_OUT)/eqi_top/parasitics) $(case_dir)/top/
+	@sed -f tests/cases/$*.sed $(SIGNOFF_OUT)/eqi_top/timing/func/SS/effective.sdc > $(case_dir)/top/timing/func/SS/effective.sdc
+	@! cmp -s $(SIGNOFF_OUT)/eqi_top/timing/func/SS/effective.sdc $(case_dir)/top/timing/func/SS/effective.sdc \
+	  || { echo "missed $*: the edit changed nothing"; exit 1; }
+	@$(call caught,env TECH_TCL=$(TECH_DIR)/tech.tcl THREADS=$(THREADS) FLAT_PNR="$(PNR)" FLAT_OUT=$(case_dir)/flat \
+	  FLAT_TOP=$(case_dir)/top FLAT_PORT=$(SIGNOFF_OUT)/eqi_port FLAT_MODES=func FLAT_CORNERS=SS \
 	  $(PNR) scripts/flat_timing.tcl,$(case_dir)/flat.log,$(expect.$*))

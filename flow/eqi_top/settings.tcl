@@ -76,8 +76,8 @@ set settings(margin,grt)          5
 set settings(hold_options,eco)    -hold_missed_only
 
 # ---------------------------------------------------------------- routed repair
-# Hold is kept 7 ps above zero: the largest shift at FF from the routed
-# repair's reading to sign-off's over sign-off's 1,000 worst hold ends,
-# 6.4 ps, rounded up (Design Plan, section 6.1).
+# Hold is kept 8 ps above zero: the largest shift at FF from the routed
+# repair's reading to sign-off's over every end that sign-off reads under
+# 50 ps, 7.1 ps, rounded up (Design Plan, section 6.1).
 set settings(eco_setup_margin)    10
-set settings(eco_hold_margin)     7
+set settings(eco_hold_margin)     8

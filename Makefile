@@ -72,7 +72,7 @@ endef
 # $(call floorplan_check,level,placed DEF,start DEF,layout scripts)
 floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level $(1) \
                   --tech $(TECH_DIR)/tech.mk --limits signoff/$(1).limits.toml --flow $(4) --placed $(2) \
-                  $(if $(filter eqi_port,$(1)),--start $(3),--lef $(PORT_VIEWS)/eqi_port.lef)
+                  $(if $(filter eqi_port,$(1)),--start $(3),--lef $(TOP_BLOCK_VIEWS)/eqi_port.lef)
 
 # ============================================================================
 # Continuous integration
@@ -129,12 +129,12 @@ ci-enables:
 	@$(MAKE) --no-print-directory enables enables-selftest
 
 # ---------------------------------------------------------------- layout of both levels
-# The top places the partition by views of the routed partition, so the
-# top's flow step routes the partition first.
+# The top's flow step ends at its power grid, which the top's sign-off
+# reads, on views of the placed partition. The layout lane places the top.
 .PHONY: ci-flow-port ci-flow-top ci-layout-port ci-layout-top ci-equiv
 ci-flow-port: eqi_port-gpl
 
-ci-flow-top: eqi_top-dpl
+ci-flow-top: eqi_top-pdn
 
 ci-layout-port: eqi_port-gpl
 	@$(call layout_checks,eqi_port)
@@ -153,7 +153,9 @@ ci-early-port: eqi_port-dpl
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --early $(EARLY_PORT) -j $(THREADS) \
 	  --out $(CI_DIR)/early-port,$(CI_DIR)/early-port.log,"SIGNOFF PARTIAL"*)
 
-ci-early-top: eqi_top-dpl
+# The top's configuration names the routed partition's views, which this
+# step builds in the layout lane.
+ci-early-top: eqi_top-dpl $(PORT_VIEW_FILES)
 	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --early $(EARLY_TOP) -j $(THREADS) \
 	  --out $(CI_DIR)/early-top,$(CI_DIR)/early-top.log,"SIGNOFF PARTIAL"*)
 
@@ -173,8 +175,19 @@ ci-floorplan-top: eqi_top-dpl
 CI_SELFTEST_SOURCES := bench_scan_fault bench_open_window xcheck_short_reset xcheck_forced_unknown gate_short_margin
 
 .PHONY: ci-selftest-sources ci-selftest-layout
+# The two bench cases each build the bench, so they run beside each other and
+# beside the other cases.
+CI_SOURCE_GROUPS := bench_scan_fault bench_open_window xcheck_short_reset,xcheck_forced_unknown,gate_short_margin
+
 ci-selftest-sources:
-	@$(MAKE) --no-print-directory check-selftest SELFTEST_CASES="$(filter $(CI_SELFTEST_SOURCES),$(SELFTEST_CASES))"
+	@mkdir -p $(CI_DIR)/sources; pids=""; \
+	for group in $(CI_SOURCE_GROUPS); do \
+	  $(MAKE) --no-print-directory check-selftest SELFTEST_CASES="$${group//,/ }" > $(CI_DIR)/sources/$$group.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(CI_DIR)/sources/*.log; \
+	[ $$status -eq 0 ]
 
 ci-selftest-layout:
 	@$(MAKE) --no-print-directory check-selftest SELFTEST_CASES="$(filter-out $(CI_SELFTEST_SOURCES),$(SELFTEST_CASES))"

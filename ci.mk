@@ -8,8 +8,11 @@ CI_STEP_DIR := $(CI_DIR)/steps
 # ---------------------------------------------------------------- lanes
 # CI_CORES is shared by four lanes that run side by side: the sign-off of the
 # top (6 of 15 cores), the sign-off of the partition (6), the layout steps (2)
-# and the self-test cases that read only the sources (1). The flow steps also
-# take the top lane's cores, which are idle until the top's power grid exists.
+# and the self-test cases that read only the sources (2), whose two bench
+# builds run side by side. The shares add up to one core more than CI_CORES,
+# as each sign-off keeps only 3 to 4 of its cores busy on average. The flow
+# steps also take the top lane's cores, which are idle until the top's power
+# grid exists.
 #
 # With -j 6 a sign-off builds its bench, coverage and mutant models at the
 # same time. With -j 4 it built them one after another, and the partition's
@@ -19,10 +22,10 @@ CI_STEP_DIR := $(CI_DIR)/steps
 # $(call ci_part,expression): a share of at least one core
 ci_part = $(shell n=$$(( $(1) )); echo $$(( n > 0 ? n : 1 )))
 
-CI_CORES_SOURCES ?= 1
+CI_CORES_SOURCES ?= 2
 CI_CORES_LAYOUT  ?= $(call ci_part,$(CI_CORES) * 2 / 15)
 CI_CORES_TOP     ?= $(call ci_part,($(CI_CORES) - $(CI_CORES_SOURCES) - $(CI_CORES_LAYOUT) + 1) / 2)
-CI_CORES_PORT    ?= $(call ci_part,$(CI_CORES) - $(CI_CORES_SOURCES) - $(CI_CORES_LAYOUT) - $(CI_CORES_TOP))
+CI_CORES_PORT    ?= $(CI_CORES_TOP)
 CI_CORES_FLOW    ?= $(call ci_part,$(CI_CORES_TOP) + $(CI_CORES_LAYOUT))
 
 # Threads of each step's tool runs
@@ -57,11 +60,11 @@ ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$
 
 # ---------------------------------------------------------------- layouts held as built
 # Steps after the flow steps take these as they stand (make -o), so that no
-# two makes walk the stages' hash rules at once. The self-test cases still
-# walk them, but each in turn.
-CI_BUILT := $(TECH_DIR)/outputs.hash \
-            $(addprefix $(FLOW_DIR)/eqi_port/,3_gpl.odb 5_dpl.odb final.gds) $(PORT_VIEW_FILES) \
-            $(addprefix $(FLOW_DIR)/eqi_top/,2_pdn.odb 3_gpl.odb 5_dpl.odb)
+# two makes walk the stages' hash rules at once. Later stages are built by the
+# layout lane alone, one step at a time, and the self-test cases walk them
+# each in turn.
+CI_BUILT := $(TECH_DIR)/outputs.hash $(FLOW_DIR)/eqi_port/3_gpl.odb $(PLACED_VIEW_FILES) \
+            $(FLOW_DIR)/eqi_top/2_pdn.odb
 
 ci_held = $(if $(filter flow-% signoff-port selftest-sources,$(1)),,$(addprefix -o ,$(CI_BUILT)))
 
@@ -82,7 +85,7 @@ limit=$$(( $(CI_TIME_LIMIT) - at < $(CI_STEP_LIMIT) ? $(CI_TIME_LIMIT) - at : $(
 cores=$(call ci_threads,$(1)); \
 log=$(CI_STEP_DIR)/$(1).log; status=1; \
 if [ $$limit -gt 0 ]; then \
-  MAKEFLAGS="$(ci_flags)" timeout $$limit $(MAKE) --no-print-directory -j1 ci-$(1) \
+  MAKEFLAGS="$(ci_flags)" timeout $$limit $(MAKE) --no-print-directory -j1 ci-$(1) PORT_VIEW_STAGE=placed \
     THREADS=$(call ci_threads,$(1)) SCAN_JOBS=$(call ci_threads,$(1)) $(call ci_held,$(1)) > $$log 2>&1; \
   status=$$?; \
   [ $$status -ne 124 ] || echo "ci: stopped after $$limit s" >> $$log; \

@@ -7,7 +7,13 @@ source [file join [file dirname [info script]] load.tcl]
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 
-load_parasitics extract
+# A placed partition, whose views only place the top, is timed on
+# estimated wires.
+if {$clocks_built} {
+  load_parasitics extract
+} else {
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- supply pins
 # The top's drop analysis draws a block's current at the middle of each of
@@ -41,6 +47,6 @@ foreach net {VDD VSS} {
 
 # ---------------------------------------------------------------- views
 # One corner a session: with several loaded, every view would take the slow
-# corner's clock-to-output.
-write_abstract_lef -bloat_occupied_layers $views/$level.lef
+# corner's clock-to-output. The abstract comes from the slow corner's.
+if {$corners eq "ss"} { write_abstract_lef -bloat_occupied_layers $views/$level.lef }
 write_timing_model -library_name ${level}_$corners -cell_name $level $views/${level}_$corners.lib

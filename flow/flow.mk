@@ -224,8 +224,17 @@ eqi_top_ECO_SESSIONS  := ss ff
 PORT_VIEWS := $(FLOW_DIR)/eqi_port/abstract
 PORT_VIEW_FILES := $(PORT_VIEWS)/eqi_port.lef $(PORT_VIEWS)/eqi_port_ss.lib $(PORT_VIEWS)/eqi_port_tt.lib $(PORT_VIEWS)/eqi_port_ff.lib
 
+# CI places the top by views of the placed partition (PORT_VIEW_STAGE =
+# placed), which have the routed views' outline and pins, so that the top's
+# floorplan, grid and placement need no routed partition.
+PORT_VIEW_STAGE ?= routed
+PLACED_VIEWS := $(FLOW_DIR)/eqi_port/abstract_placed
+PLACED_VIEW_FILES := $(subst $(PORT_VIEWS)/,$(PLACED_VIEWS)/,$(PORT_VIEW_FILES))
+TOP_BLOCK_VIEWS := $(if $(filter placed,$(PORT_VIEW_STAGE)),$(PLACED_VIEWS),$(PORT_VIEWS))
+TOP_BLOCK_VIEW_FILES := $(if $(filter placed,$(PORT_VIEW_STAGE)),$(PLACED_VIEW_FILES),$(PORT_VIEW_FILES))
+
 $(eval $(call level_stages,eqi_port,,,,,))
-$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(PORT_VIEWS)/eqi_port,$(PORT_VIEW_FILES),$(FLOW_DIR)/eqi_port/final.gds,$(PORT_VIEWS)/eqi_port.lef,$(FLOW_DIR)/eqi_port/final.gds))
+$(eval $(call level_stages,eqi_top,FLOW_BLOCK_VIEWS=$(TOP_BLOCK_VIEWS)/eqi_port,$(TOP_BLOCK_VIEW_FILES),$(FLOW_DIR)/eqi_port/final.gds,$(PORT_VIEWS)/eqi_port.lef,$(FLOW_DIR)/eqi_port/final.gds))
 
 # ---------------------------------------------------------------- partition views
 # One session a corner.
@@ -242,6 +251,22 @@ $(PORT_VIEW_FILES) &: $(FLOW_DIR)/eqi_port/abstract.hash
 
 .PHONY: eqi_port-abstract
 eqi_port-abstract: $(PORT_VIEWS)/eqi_port.lef
+
+# Views of the placed partition, on estimated wires and an ideal clock. The
+# three sessions run side by side, as the top's floorplan waits for them.
+$(FLOW_DIR)/eqi_port/abstract_placed.hash: $(FLOW_DIR)/eqi_port/3_gpl.odb flow/abstract.tcl $(eqi_port_COMMON) FORCE
+	$(call hash,$(filter-out FORCE,$^))
+
+$(PLACED_VIEW_FILES) &: $(FLOW_DIR)/eqi_port/abstract_placed.hash
+	mkdir -p $(PLACED_VIEWS)
+	for corner in ss tt ff; do \
+	  env $(eqi_port_ENV) THREADS=$$(( ($(THREADS) + 2) / 3 )) FLOW_CORNERS=$$corner FLOW_CLOCKS_BUILT=0 SDC_FOR_VIEWS=1 \
+	    FLOW_INPUT=$(FLOW_DIR)/eqi_port/3_gpl.odb \
+	    FLOW_OUTPUT=$(PLACED_VIEWS)/abstract FLOW_VIEWS=$(PLACED_VIEWS) \
+	    $(PNR) flow/abstract.tcl > $(PLACED_VIEWS)_$$corner.log 2>&1 & \
+	done; \
+	status=0; for corner in ss tt ff; do wait -n || status=1; done; \
+	[ $$status -eq 0 ] || { tail -20 $(PLACED_VIEWS)_*.log; exit 1; }
 
 place: eqi_port-report eqi_top-report
 

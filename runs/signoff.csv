@@ -20,7 +20,7 @@ eqi_top,core_area_um2,110355
 eqi_top,die_area_um2,111883
 eqi_top,excepted_endpoints,532
 eqi_top,exceptions,10
-eqi_top,hold_slack_ns,0.002568
+eqi_top,hold_slack_ns,0.003785
 eqi_top,max_delays_ns,7.1
 eqi_top,period_ns,1
 eqi_top,power_mw,527.317

@@ -54,8 +54,10 @@ set_dont_use $tech(dont_use)
 proc load_parasitics {source} {
   global tech
   switch $source {
-    extract { extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing }
-    default { read_spef $source }
+    extract        { extract_parasitics -ext_model_file $tech(rcx_rules) -for_timing }
+    global_routing { estimate_parasitics -global_routing }
+    placement      { estimate_parasitics -placement }
+    default        { read_spef $source }
   }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     read_sdc $::env(FLOW_SDC)

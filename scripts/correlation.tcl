@@ -145,7 +145,7 @@ proc path_figures {end} {
 # ============================================================================
 
 if {$stage eq "grt"} {
-  if {[catch {estimate_parasitics -global_routing} message]} {
+  if {[catch {load_parasitics global_routing} message]} {
     stop routes "no global routes in $::env(FLOW_INPUT): $message"
   }
 

@@ -291,3 +291,59 @@ G10   A top island holds one inverter,       minor     None: a second inverter i
       a fix that needs both cannot be made             longer wire
       from one island
 ====  =====================================  ========  ==========================================  ==========================================
+
+7. Review of release 2.0.1
+==========================
+
+The change of the port budgets' reference is an architecture change, so the
+changed sections (Integration Notes, section 4, and Design Plan, sections
+4.1 and 6) and the diagnosis of Run r11 were read against the requirements
+in a review kept apart from their writing, for about ten minutes. Cases
+worked through: the reference register at each corner in the top alone and
+in the flat run, a chip register balanced to the defined arrival launching
+into an input-port register at FF, an output-port register against the
+chip's capture at SS, and the partitions' clock pins driven 10 ps earlier or
+later. The reference registers of both analyses agreed at both corners, and
+the arithmetic of the diagnosis held. A claim that the timer captures an
+output at the reference's late arrival for setup was refuted by a full
+clock report of ``desc_out_data[5]`` at SS on the development build, which
+captures at the early arrival (1,417.5 ps, with 16.6 ps of common-path
+credit against the launching register) and checks hold at the late one. The
+table below lists the faults shown.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix                                         Covered by
+====  =====================================  ========  ==========================================  ==========================================
+J1    Section 4 of the Integration Notes     moderate  The section gives the hand-off numbers as   ``make handoff``: every timing session of
+      said each hand-off port delay is the             built: inputs add the reference's late      the hand-off constraints within 1 ps of
+      budget plus the reference arrival,               (maximum) and early (minimum) arrival,      the sign-off constraints
+      which for an output would ask 1,037.6            outputs subtract its early (maximum) and
+      ps at SS and a minimum of +295.1 ps at           late (minimum) arrival less the credit
+      FF
+J2    A chip register balanced to the mean   moderate  The table of section 4 lists the            Hold and setup of the top's sign-off at
+      (295.1 ps at FF) launches 21.8 ps                reference's early and late arrival beside   the input ports (run r12). The chip times
+      after the early arrival that sign-off            the mean, and the section states that the   its own paths
+      launches from (273.3 ps), and the                block was timed from them and that the
+      chip's derate on its own clock branch            chip's derates on clock paths it does not
+      not shared with the block's pin                  share with the block's pin are its own
+      (hold slack 9.6 - 0.1P ps for P ps of
+      branch) is nowhere assigned
+J3    Registers tied near the mean can       minor     The flat timing fails where its reference   Flat timing of the release run and self-test
+      launch a few ps apart, as their early            register launches more than 0.5 ps from     case ``flat_other_reference``
+      and late spreads differ (sign-off took           sign-off's, early or late
+      ``epoch_cycles[24]``, the flat run
+      ``epoch_cycles[12]``, at FF)
+J4    The notes said no partition register   minor     The text says no function port path: the    Flat timing of the pipe in shift mode
+      is on a port path, but the scan ports            scan ports reach the partitions' chains
+      reach the partitions' chains                     and are timed in shift
+J5    The partition budgets split 965 ps     moderate  None: the partitions' registers lie 13.9    Flat timing of the pipe (edge setup and
+      between the levels as if both                    ps ahead of the top's at SS, inside the     the arrival check at 30 ps)
+      registers saw one arrival, so a top-             flat arrival bound of 30 ps, and the
+      to-partition path has 13.9 ps less               worst edge path keeps over 100 ps at SS
+      than budgeted, 23.9 ps with the
+      partition pins 10 ps earlier
+J6    The reference follows the partition's  minor     The release record compares the reference   Run r12 against run r10
+      insertion delay, to which the top's              arrivals with the previous release
+      tree is balanced, so a partition
+      change moves the chip's target
+====  =====================================  ========  ==========================================  ==========================================

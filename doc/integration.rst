@@ -123,37 +123,70 @@ Clock         Function   Shift       Setup uncertainty  Hold uncertainty
 ============  =========  ==========  =================  ================
 
 At 1.000 ns the pipe runs at 1 GHz and each port takes up to 1,000
-Mdesc/s. The insertion delay from each clock pin to the block's port
-registers is listed below. It is their mean arrival, as measured by the
-whole sign-off of run r08 (release 1.2 at 1.176 ns), and run r10 will give
-release 2.0's. The partition's own clock pin is driven early by its
-insertion delay (173 ps at SS), so the top's registers and the partitions'
-registers see one arrival. The top's input-port registers are clocked ahead
-of its other registers to spare hold cells (Design Plan, section 4.1), by an
-offset of 45 ps at SS in release 2.0 (75 ps in release 1.2). In run r08 they
-lay about 60 ps at SS (30 ps at FF) ahead of the others, and the mean
-arrival at the top's registers lay 22.8 ps ahead of the partitions' in the
-flat timing of the pipe at SS.
+Mdesc/s.
 
-============  ======  ======  ======
-Clock pin     SS      TT      FF
-============  ======  ======  ======
-``core_clk``  450 ps  345 ps  284 ps
-``mgmt_clk``  125 ps  89 ps   70 ps
-============  ======  ======  ======
+The port budgets count from the reference arrival of each clock. It is the
+mean arrival of the clock's rising edge, midway between its early and late
+arrival, at the top's own registers on that clock, which are the registers
+of ``eqi_top`` outside its eight partitions, at one corner at a time. The
+partitions' registers lie on no function port path (the scan ports reach
+their chains and are timed in shift) and are not counted. In the block's
+constraints the reference is the register whose arrival lies nearest that
+mean. The top's sign-off, its routed repair, the flat timing of the pipe
+and the hand-off constraints all take it so. The reference arrival is
+listed below as an insertion delay from each clock pin, with the early and
+late arrival of the reference register, which the block was timed from
+(run r12, release 2.0.1).
 
-The port budgets in the Design Plan, section 6, are the delays outside the
-block, counted from the mean clock arrival at the block's port registers, that
-is the clock pin plus the insertion delay above. The chip's registers that
-face the block must therefore be balanced to that arrival. Every minimum delay
-is zero, so an input may change from the mean arrival on and an output changes
-no earlier than it. The budgets are the same in ns as in release 1.2. The port
-registers must lie within 5% of the period of their mean, 50 ps on
-``core_clk`` and 100 ps on ``mgmt_clk``. The input-port registers lie ahead of
-the mean and the output-port registers behind it. In trial r09f, with the
-clock tree and global route of release 2.0 but no spare cells, the worst lay
-39.4 ps from the mean on ``core_clk``. The management stream can be paused at
-any beat by either side.
+============  ======  ==========  =========  =========
+Clock pin     Corner  Early (ps)  Mean (ps)  Late (ps)
+============  ======  ==========  =========  =========
+``core_clk``  SS      417.5       447.6      477.9
+``core_clk``  TT      323.9       350.5      375.6
+``core_clk``  FF      273.3       295.1      316.9
+``mgmt_clk``  SS      110.4       120.9      131.4
+``mgmt_clk``  TT      81.7        89.8       97.9
+``mgmt_clk``  FF      65.6        72.7       79.8
+============  ======  ==========  =========  =========
+
+The chip's registers that face the block must be balanced to that arrival.
+Every minimum delay is zero, so an input may change from the reference
+arrival on and an output changes no earlier than it. The budgets are the
+same in ns as in release 1.2. The block's sign-off launches an input from
+the reference register's late arrival for setup and its early arrival for
+hold, and captures an output at the early arrival for setup and the late
+arrival for hold, with the common-path credit that the launching register
+shares with the reference register. The derates on the chip's own clock
+paths that the block's clock pin does not share must be covered by the
+chip. The hand-off constraints give each port delay as a number on the
+clock pin (section 7). An input delay is the budget plus the late (maximum)
+or early (minimum) arrival, and an output delay is the budget less the
+early (maximum) or late (minimum) arrival, less the credit.
+
+The top's input-port registers are clocked ahead of its other registers to
+spare hold cells (Design Plan, section 4.1), by an offset of 45 ps at SS.
+The port registers must lie within 5% of the period of their mean, 50 ps on
+``core_clk`` and 100 ps on ``mgmt_clk``. The input-port registers lie ahead
+of the mean and the output-port registers behind it. The partition's clock
+pin is driven early by its own insertion delay, which its timing views
+carry, so the partitions' registers lie close to the top's. Their mean
+arrival is not part of the reference. The figures of run r12 are listed
+below.
+
+============================================  ==========  ==========  ==========
+Figure                                        SS          TT          FF
+============================================  ==========  ==========  ==========
+``core_clk`` port registers, worst from mean  39.8 ps     34.5 ps     31.6 ps
+``mgmt_clk`` port registers, worst from mean  2.1 ps      1.6 ps      1.6 ps
+Mean at the top's 2,742 registers             447.6 ps    350.5 ps    295.1 ps
+Mean at the partitions' 26,576 registers      433.7 ps    -           282.6 ps
+============================================  ==========  ==========  ==========
+
+The port-register figures are those of the sign-off's clock check and the
+partitions' mean that of the flat timing of the pipe, which was not read at
+TT.
+
+The management stream can be paused at any beat by either side.
 
 5. Power
 ========
@@ -188,25 +221,26 @@ points on VDD and 408 on VSS in run r06). The chip's bump map must match
 this, or the drop must be analysed again on the chip's own map.
 
 The block's power and static drop are listed below. Every figure is that of
-the whole sign-off of run r08 (release 1.2 at 1.176 ns). The power is taken at
+the whole sign-off of run r12 (release 2.0.1 at 1.000 ns). The power is taken at
 TT (0.70 V) on the sustained workload, with each partition drawing the power
 of its own sign-off at its M6 pins.
 
 ==========================  ================  ==================================
 Figure                      Value             Limit
 ==========================  ================  ==================================
-Power, whole block          462.1 mW          -
-Current, whole block        660 mA            -
-Power, one partition        56.9 mW           -
-Static drop, top, VDD       0.70% (4.90 mV)   2.0%, the top's share
-Static drop, top, VSS       1.08% (7.58 mV)   2.0%, the top's share
-Static drop, partition      0.34% (2.35 mV)   0.5%, the partition's share
+Power, whole block          527.3 mW          -
+Current, whole block        753 mA            -
+Power, one partition        64.8 mW           -
+Static drop, top, VDD       0.77% (5.41 mV)   2.0%, the top's share
+Static drop, top, VSS       0.92% (6.47 mV)   2.0%, the top's share
+Static drop, partition      0.38% (2.67 mV)   0.5%, the partition's share
 ==========================  ================  ==================================
 
-The worst places of the top lie at the south-east corner of the die, in the
-bin from (460, 30) to (470, 40) um on both nets. The drop maps of the same
-run put 2.7 mV (VDD) and 3.3 mV (VSS) of it in M9 between the bumps and
-that place, and almost all of the rest in the rails of the top's cells.
+The worst places of the top in run r12 lie under leaf clock buffers, at
+(376, 7) um on VDD and (464, 139) um on VSS. The drop maps of the same run
+(``make ir-map``, by its own analysis, 0.75% and 0.92%) put 2.95 mV of the
+VDD drop at its worst bin in M9 between the bumps and that place, and
+almost all of the rest in the rails of the top's cells.
 
 6. Scan
 =======
@@ -220,26 +254,24 @@ clocks run at 10 ns with ``scan_en`` held high, and the constraints allow
 
 The chains are listed below. Each flip-flop's scan output is QN, so a chain
 inverts once for each flip-flop and for each inverter on it. The polarity
-is that of the scan shift simulation of run r08 and can change with each
+is that of the scan shift simulation of run r12 and can change with each
 layout, so test patterns must take it from the hand-off netlist.
 
 ======================  ============  =====  =========  ================
 Chains                  Clock         Flops  Polarity   Partition chains
 ======================  ============  =====  =========  ================
-8p + 0, 1, 3, 4, 6      ``core_clk``  411    inverting  k = 0, 1, 3, 4, 6
-8p + 2, 5, 7            ``core_clk``  412    true       k = 2, 5, 7
+8p + 0 to 6             ``core_clk``  414    true       k = 0 to 6
+8p + 7                  ``core_clk``  415    inverting  k = 7
 64, 65                  ``core_clk``  472    true       -
-66                      ``core_clk``  592    true       -
-67, 68                  ``core_clk``  593    inverting  -
+66, 67                  ``core_clk``  599    inverting  -
+68                      ``core_clk``  600    true       -
 69                      ``mgmt_clk``  276    true       -
 ======================  ============  =====  =========  ================
 
 Chains 64 and 65 hold the top's input-port registers alone, which the clock
-tree reaches early. A load or unload of the longest chains takes 593 shift
-cycles, and the 70 chains hold 29,326 flip-flops. These counts are those of
-release 1.2. Release 2.0 adds 22 spare flip-flops to the chains of each
-partition and 20 to the top's chains 66 to 68, 196 in all, and its counts
-and polarities will come from run r10.
+tree reaches early. A load or unload of the longest chain takes 600 shift
+cycles, and the 70 chains hold 29,522 flip-flops (3,313 in each partition
+and 3,018 in the top), spare flip-flops included.
 
 ``scan_en`` must be held low in function. The scan inputs are then ignored
 and ``scan_out`` carries no function, so the chip must not capture
@@ -272,15 +304,14 @@ The limits below are known at this revision.
 
 * The register file has a typical timing view only. Its delays are derated by
   10%, and every figure through it is an estimate.
-* In release 1.2 the worst hold slack at the top is +7.7 ps at FF (run r08),
-  at the input ports. It rests on every input changing no earlier than the
-  mean clock arrival (section 4), and on the register that the sign-off takes
-  as that mean's reference, which lies between the early input-port registers
-  and the others and can change with a small change of the layout. The flat
-  timing of the pipe gives +7.7 ps at FF at the same ends and +14.2 ps across
+* In release 2.0.1 the worst hold slack at the top is +3.8 ps at FF (run
+  r12). It rests on every input changing no earlier than the reference
+  arrival (section 4), whose register lies between the early input-port
+  registers and the others and can change with a small change of the
+  layout. The flat timing of the pipe gives +3.8 ps at FF and +8.1 ps across
   a partition edge.
-* The top's hold in release 1.2 is met with 1,353 HB delay cells (run r08),
-  1,196 of them before its input-port registers.
+* The top's hold in release 2.0.1 is met with 1,179 hold cells (run r12),
+  861 of them before its input-port registers.
 * The sign-off DRC samples windows of the die (36 of 121 in the partition and
   231 of 1,152 in the top in runs r06 and r08). The sampled windows hold no
   V4.S.1, V4.S.2 or V4.S.3 marker, which earlier layouts showed beside the

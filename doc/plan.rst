@@ -301,6 +301,19 @@ corners the timer takes one reference register for both, while sign-off
 takes one at each corner, so the top's routed repair reads one corner a
 session (Layout flow, section 5.2).
 
+The reference is defined once, in the Integration Notes, section 4: the
+mean arrival at the top's own registers, those outside the partitions, at
+each corner, with the register nearest it as the constraints' reference
+pin. The partitions' registers are on no port path. In release 2.0 the flat
+timing of the pipe averaged them too. Their mean lay 13.9 ps ahead of the
+top's at SS, so the flat run's reference register was a partition register
+11.3 ps early at FF, and the flat hold at the top's input ports read -8.0
+ps where the top's sign-off read +2.6 ps (Run r11). Since release 2.0.1 the
+flat run finds the top's register nearest the top's mean and reads the
+constraints naming it. Every stage and script that extracts reads the
+constraints again after the wires (Layout flow, section 5.2), so each takes
+the register that sign-off takes.
+
 4.2 Resets
 ----------
 
@@ -552,12 +565,13 @@ sink and the flip-flop is left out of scan.
 6. Timing budgets
 =================
 
-Port budgets count from the mean clock arrival at the registers, so one
-balanced ``core_clk`` tree serves the top's registers, with its port registers
-within 5% of the period of their mean. The partitions' clock pins are driven
-early by the partition's own insertion delay, budgeted at 250 ps at SS
-(sign-off reads a mean latency of 172 ps in the partition of release 2.0),
-so that top and partition registers see one arrival.
+Port budgets count from the mean clock arrival at the top's own registers
+(section 4.1), so one balanced ``core_clk`` tree serves the top's registers,
+with its port registers within 5% of the period of their mean. The
+partitions' clock pins are driven early by the partition's own insertion
+delay, budgeted at 250 ps at SS (sign-off reads a mean latency of 172 ps in
+the partition of release 2.0), so that top and partition registers see
+nearly one arrival. The partitions' registers do not move the reference.
 
 The top's port budgets are listed below as the delay outside the block.
 
@@ -649,24 +663,34 @@ At 1.000 ns sign-off first read the top's input-port ends at FF up to 14 ps
 below the repair's reading. The cause was the port budgets' reference
 register, which the repair chose when it read the constraints, before
 extraction, while sign-off chooses it on the extracted tree. The repair now
-reads the constraints again after extraction. On the development build of
-release 2.0 the shift (repair's slack less sign-off's) over sign-off's 1,000
-worst hold ends at FF is listed below, and the top's margin is the largest,
-6.4 ps, rounded up to 7 ps.
+reads the constraints again after extraction. The margin must cover the
+shift (repair's slack less sign-off's, positive where the repair reads
+better) that remains, which was measured three times, as listed below.
 
-=================  =====  =======  =======  =======
-Ends at FF         Ends   Mean     p99      Most
-=================  =====  =======  =======  =======
-Input ports        531    0.0 ps   -        5.0 ps
-Scan inputs        328    0.4 ps   -        6.4 ps
-Others             82     1.2 ps   -        4.4 ps
-All                941    0.2 ps   4.8 ps   6.4 ps
-=================  =====  =======  =======  =======
+==========================================  ======  =====  ======  ======  =======  ========
+Layout, ends                                Corner  Ends   Mean    p99     Largest  Margin
+==========================================  ======  =====  ======  ======  =======  ========
+Release 2.0 (dev build), 1,000 worst        FF      941    0.2     4.8     6.4      7 ps
+Run r10 layout, every end under 50 ps       FF      5,766  0.4     5.6     7.1      7 ps
+Run r10 layout, every end under 50 ps       SS      301    -0.6    4.6     6.6      7 ps
+Run r12 (release 2.0.1), under 50 ps        FF      5,765  0.4     5.6     7.1      8 ps
+Run r12 (release 2.0.1), under 50 ps        SS      246    -0.1    4.8     6.6      8 ps
+==========================================  ======  =====  ======  ======  =======  ========
 
-Of sign-off's 1,000 worst ends, 59 were not among the repair's 1,000 worst
-and are left out. With a margin of 7 ps the top keeps 1,158 hold cells and
-sign-off reads +2.6 ps at FF. The partition keeps its margin of 8 ps, set
-for the flat timing of the pipe.
+The first measurement took sign-off's 1,000 worst ends at FF, of which 59
+were not among the repair's 1,000 worst and were left out. Since release
+2.0.1 the script ``make hold-shift`` takes every end that sign-off reads
+under 50 ps of hold slack at FF and SS, and it fails where a level's largest
+shift exceeds its margin. Ends above 50 ps are left out, because the margin
+protects ends near zero and the management stream's ends, some hundreds of
+ps above it, move by up to 18.6 ps with their own reference register. On
+the layout of run r10 the largest shift was 7.1 ps (the clock gate of port
+2's input register, at 39.8 ps of slack), over the margin of 7 ps, so the
+top's margin is 8 ps since release 2.0.1. The release run r12 measured it
+again on its own layout, 7.1 ps at FF and 6.6 ps at SS, and sign-off read
+the top's hold at FF as +3.8 ps with 1,179 hold cells. The partition keeps its margin of
+8 ps, set for the flat timing of the pipe, against a largest shift of 3.7
+ps.
 
 7. Sizes
 ========

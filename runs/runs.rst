@@ -43,6 +43,9 @@ r09g   eqi_port  routed      +25.2      0         +13.1      -         -      - 
 r09g   eqi_top   routed      +50.9      0         -2.1       -         -      -            r09_1ghz_trials
 r10    eqi_port  sign-off    +25.2      0         +13.1      0         0      2,837.4      r10_release
 r10    eqi_top   sign-off    +50.9      0         +2.6       0         0      2,406.0      r10_release
+r11    eqi_top   routed      +50.9      0         +3.8       -         -      -            r11_flat_hold
+r12    eqi_port  sign-off    +25.2      0         +13.1      0         0      2,837.4      r12_release
+r12    eqi_top   sign-off    +50.9      0         +3.8       0         0      2,407.3      r12_release
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not
@@ -64,4 +67,7 @@ with the early input registers and the routed repair of release 1.2 (1,353
 hold cells against 4,250).
 
 The r09 rows are trials at 1.000 ns with the sign-off's slack and clock
-checks alone. The r10 rows are release 2.0, both levels at 1.000 ns.
+checks alone. The r10 rows are release 2.0, both levels at 1.000 ns. The
+r11 row is the top at the routed hold margin of 8 ps on the development
+build, with the sign-off's slack check alone, and the r12 rows are release
+2.0.1.

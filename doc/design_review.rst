@@ -346,4 +346,13 @@ J6    The reference follows the partition's  minor     The release record compar
       insertion delay, to which the top's              arrivals with the previous release
       tree is balanced, so a partition
       change moves the chip's target
+J7    The hand-off constraints take the      moderate  None in release 2.0.1: section 4 gives the  ``make handoff`` of run r12 (files agree
+      reference on the router's extraction,            offsets, and the files are consistent with  with the handed-off SPEF within 1 ps)
+      whose clock arrivals at the top lie              the handed-off SPEF. Writing them from
+      6.9 to 9.4 ps earlier than sign-off's            sign-off's parasitics, with that SPEF
+      (run r12's files against the table of            handed off, would make both one
+      section 4)
 ====  =====================================  ========  ==========================================  ==========================================
+
+Rows J1 to J6 come from the review. Row J7 was found afterwards, in the
+hand-off files of run r12.

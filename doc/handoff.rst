@@ -19,27 +19,29 @@ levels into ``build/handoff/LEVEL/`` and checks them. ``files.sha256`` beside
 the two folders holds a checksum of every file.
 
 Every view is made from the routed database of its level, its netlist and
-its extraction. The views are those of release 2.0, the routed partition and
-top of ``build/flow/eqi_port`` and ``build/flow/eqi_top``, and the
-constraint files give ``core_clk`` its period of 1.000 ns. The views of
+its extraction. The views are those of release 2.0.1, the routed partition
+and top of ``build/flow/eqi_port`` and ``build/flow/eqi_top``, and the
+constraint files give ``core_clk`` its period of 1.000 ns. Release 2.0.1
+keeps the partition of release 2.0 and rebuilds the top. The views of
 releases 1.0 to 1.2 are made by ``make handoff`` from their own commits.
 
-The release run of release 2.0 is r10, in which ``make handoff`` built and
-checked the views of both levels at 1.000 ns (12 timing sessions within
-1.0 ps of the project's constraints). The detailed figures below are still
-those of run r08, the release run of release 1.2 at 1.176 ns, and were not
-renewed from run r10.
+The release run of release 2.0.1 is r12, from commit e39d0b1, in which
+``make handoff`` built and checked the views of both levels at 1.000 ns
+(12 timing sessions within 1.0 ps of the project's constraints). The
+detailed figures below are those of run r12. Release 2.0's run r10 passed
+the same checks, and its figures are not repeated here.
 
 The release fields are listed below.
 
 =================  ==========================================================
 Field              Value
 =================  ==========================================================
-Release            2.0 (1.2: run r08, commit 16f6cf7; 1.1: run r07, commit
-                   ac409f3; 1.0: run r06, commit 4906605)
-Release run        r10, not yet made
+Release            2.0.1 (2.0: run r10, commit 10fc86d; 1.2: run r08, commit
+                   16f6cf7; 1.1: run r07, commit ac409f3; 1.0: run r06,
+                   commit 4906605)
+Release run        r12, commit e39d0b1
 ``core_clk``       1.000 ns in func, 10 ns in shift
-Figures            Run r08 (release 1.2, 1.176 ns), hand-off checks PASS,
+Figures            Run r12 (release 2.0.1, 1.000 ns), hand-off checks PASS,
                    views and timing (section 5)
 =================  ==========================================================
 
@@ -102,12 +104,13 @@ memory's own layout there.
 ---------------
 
 The project's constraints give each port budget from the mean clock arrival
-at the registers, as a delay with a reference pin that the sign-off's helper
-chooses. The hand-off files give the same delays as plain numbers on the
-clock, counted from the clock's edge at its port, so that they need no
-helper. They are written from the constraints as read on the routed layout.
-Each value is the budget plus the reference register's clock arrival at that
-corner, in the form below.
+at the level's registers, which at the top are its own registers outside
+the partitions (Integration Notes, section 4). Each budget is a delay with a
+reference pin that the sign-off's helper chooses. The hand-off files give
+the same delays as plain numbers on the clock, counted from the clock's edge
+at its port, so that they need no helper. They are written from the
+constraints as read on the routed layout. Each value is the budget plus the
+reference register's clock arrival at that corner, in the form below.
 
 ==============  ======  ==============================================================
 Delay           Side    Value
@@ -127,39 +130,41 @@ analysis, exceptions, drive and load) is copied as read.
 
 Because the arrivals differ between corners, each corner has files of its
 own. The reference registers of a corner are the same in both modes. They
-are listed below with their arrivals in run r08 (release 1.2).
+are listed below with their arrivals in run r12 (release 2.0.1).
 
 =========  ======  ======================================================  ==========  ==========
 Level      Corner  Reference register (clock pin)                          Early (ps)  Late (ps)
 =========  ======  ======================================================  ==========  ==========
-eqi_port   SS      ``u_hh_table.epoch_seen[210]$_SDFFE_PP0P_``             159.604     191.795
-eqi_port   TT      ``u_hh_table.epoch_seen[60]$_SDFFE_PP0P_``              116.192     137.936
-eqi_port   FF      ``rd_data[40]$_DFF_P_``                                 91.050      110.189
-eqi_top    SS      ``g_port[7].u_in_regs.port_desc_data[95]$_DFF_P_``      412.846     471.507
-eqi_top    SS      ``u_mgmt_tx.read_data[2]$_DFF_P_``                      113.731     136.797
-eqi_top    TT      ``g_port[7].u_in_regs.port_desc_data[41]$_DFF_P_``      316.594     361.083
-eqi_top    TT      ``u_req_fifo.g_word[0].word_q[28]$_DFF_P_``             81.571      97.406
-eqi_top    FF      ``g_port[3].u_out_regs.desc_out_data[49]$_DFF_P_``      261.945     299.763
-eqi_top    FF      ``u_mgmt_rx.beat_data[26]$_DFF_P_``                     64.707      75.550
+eqi_port   SS      ``u_ring_node.dropped_count[15]$_SDFFE_PP0P_``          158.522     189.445
+eqi_port   TT      ``u_reclaim.g_timer[19].timer[7]$_SDFF_PP0_``           115.514     138.482
+eqi_port   FF      ``u_reclaim.older[209]$_SDFFE_PP1P_``                   93.133      109.641
+eqi_top    SS      ``g_port[1].u_out_regs.hold_mask[22]$_SDFF_PP0_``       408.904     468.502
+eqi_top    SS      ``u_mgmt_rx.beat_data[23]$_DFF_P_``                     110.768     131.944
+eqi_top    TT      ``g_port[4].u_in_regs.port_desc_data[61]$_DFF_P_``      316.834     367.998
+eqi_top    TT      ``u_req_fifo.g_word[1].word_q[4]$_DFF_P_``              81.199      99.037
+eqi_top    FF      ``u_stats.g_counter[14].value[28]$_SDFF_PP0_``          266.406     309.597
+eqi_top    FF      ``u_mgmt_tx.read_data[13]$_DFF_P_``                     67.211      78.875
 =========  ======  ======================================================  ==========  ==========
 
 At the top the first register of each corner is on ``core_clk`` and the second
-on ``mgmt_clk``. The largest reconvergence credit is 8.6 ps in the partition
-at SS and FF and 37.8 ps at the top at FF. The head of each file repeats its
-own figures. The top's input-port registers are clocked ahead of its other
-registers (by 75 ps at SS in release 1.2 and 45 ps in release 2.0), and the
-register nearest the mean arrival can fall in either group. In run r08 the
-router took, at SS and TT, one of port 7's input registers, which the tree
-left late, and at FF an output register. Sign-off chooses its own
-(``g_port[4].u_in_regs.port_desc_valid`` at FF in run r08, 1.9 ps later than
-the one above).
+on ``mgmt_clk``. The largest reconvergence credit is 16.7 ps in the partition
+and 59.6 ps at the top, both at SS. The head of each file repeats its own
+figures. The top's input-port registers are clocked ahead of its other
+registers (by 45 ps at SS since release 2.0, 75 ps in release 1.2), and the
+register nearest the mean arrival can fall among the input-port registers,
+the output-port registers or the others. In run r12 the router took an
+output register of port 1 at SS, an input register of port 4 at TT and a
+statistics counter at FF. Sign-off chooses its own on its own extraction
+(on ``core_clk`` in run r12 ``g_port[1].u_out_regs.hold_mask[5]`` at SS,
+``g_port[4].u_in_regs.port_desc_data[19]`` at TT and
+``u_epoch_timer.epoch_cycles[24]`` at FF).
 
 3.2 Other contents
 ------------------
 
 The reset inputs of the top, which count from the clock's source, the
 crossing bounds and the false paths are unchanged. The crossing bounds
-follow the core period, 1.000 ns in release 2.0. The partition's files
+follow the core period, 1.000 ns since release 2.0. The partition's files
 keep the 10% derate on the register file. The files name the driving cell
 ``BUFx4_ASAP7_75t_R`` and a load of 10 fF, as the project's constraints do.
 
@@ -172,33 +177,32 @@ each in a session of its own. The top is timed with the partitions as their
 timing views. The hand-off session fails if its file sources anything or
 defines the helper. The check compares the worst setup and hold slack, the
 total negative slack and each port's worst setup and hold slack, and fails
-on any difference over 1 ps or on any missing input. The results of run r08
-(release 1.2, 1.176 ns) are listed below, with the worst slacks, which were
-equal on both sides.
+on any difference over 1 ps or on any missing input. The results of run r12
+(release 2.0.1, 1.000 ns) are listed below, with the worst slacks, which
+were equal on both sides.
 
 ================  ======  ==========  =========  ===============
 Level, mode       Corner  Setup (ps)  Hold (ps)  Port diff. (ps)
 ================  ======  ==========  =========  ===============
-eqi_port, func    SS      +30.727     +39.741    0.000
-eqi_port, func    TT      +190.461    +25.064    0.000
-eqi_port, func    FF      +267.741    +15.517    0.000
-eqi_port, shift   SS      +5405.102   +39.741    0.001
-eqi_port, shift   TT      +5581.988   +25.064    0.000
-eqi_port, shift   FF      +5668.788   +15.517    0.001
-eqi_top, func     SS      +141.404    +32.402    0.000
-eqi_top, func     TT      +336.158    +18.676    0.000
-eqi_top, func     FF      +405.972    +10.433    0.000
-eqi_top, shift    SS      +838.455    +32.402    0.001
-eqi_top, shift    TT      +946.179    +18.676    0.001
-eqi_top, shift    FF      +959.173    +10.433    0.001
+eqi_port, func    SS      +23.117     +42.614    0.000
+eqi_port, func    TT      +128.310    +24.961    0.000
+eqi_port, func    FF      +162.974    +13.777    0.000
+eqi_port, shift   SS      +5543.117   +42.614    0.001
+eqi_port, shift   TT      +5661.551   +24.961    0.000
+eqi_port, shift   FF      +5723.057   +13.777    0.001
+eqi_top, func     SS      +40.941     +23.661    0.000
+eqi_top, func     TT      +179.399    +16.636    0.000
+eqi_top, func     FF      +245.264    +8.114     0.000
+eqi_top, shift    SS      +668.356    +23.661    0.001
+eqi_top, shift    TT      +779.656    +16.636    0.001
+eqi_top, shift    FF      +840.725    +8.114     0.001
 ================  ======  ==========  =========  ===============
 
 No port slack differed by more than 0.001 ps, over 744 port slacks of the
-partition and 4,502 of the top. These slacks are timed on the router's own
-extraction (``final.spef``), so they differ from those of sign-off, which
-extracts the layout itself (+38.4 ps setup at SS in the partition and
-+149.2 ps at the top in run r08). The partition's slacks in this table equal
-run r07's to the picosecond.
+partition and 4,502 of the top in each session. These slacks are timed on
+the router's own extraction (``final.spef``), so they differ from those of
+sign-off, which extracts the layout itself (+25.2 ps setup at SS in the
+partition and +50.9 ps at the top in run r12).
 
 4. Abstracts and timing views
 =============================
@@ -208,7 +212,7 @@ run r07's to the picosecond.
 
 The partition's abstract has its supply pins on M6 and is closed on M1 to M6
 over its whole outline. Each M6 strap is written as segments of about
-1.92 um, 918 shapes of VDD and 969 of VSS in runs r07 and r08, so that the top's drop
+1.93 um, 918 shapes of VDD and 969 of VSS in run r12, so that the top's drop
 analysis draws the partition's current along the strap. The metal is that of
 whole straps. The top's abstract has its supply pins on M9, 75 straps for
 each of VDD and VSS, and is closed over the whole die on every layer it uses
@@ -219,37 +223,39 @@ third, at x = 0.144 + 0.192k um from the block's origin. The M7 obstruction
 covers only the top's own share. Each of the 2,463 chip tracks is left open
 by the track's width and the layer's spacing either side. The chip must place
 the block at an x that is a multiple of 0.192 um, so that its own M7 tracks
-fall on these. In run r06 all 45,400 M7 shapes of the routed top (wires,
-vias, straps and via arrays) lay inside the top's share, so no chip track is
-blocked. In run r08 the 45,554 M7 shapes of the top of release 1.2 left none
-of the 2,463 chip tracks blocked.
+fall on these. In run r12 none of the 45,253 M7 shapes of the routed top
+(wires, vias, straps and via arrays) reached into the space left open for a
+chip track, and the read-back found none of the 2,463 chip tracks blocked by
+the abstract's 2,464 M7 obstruction boxes.
 
 4.2 Timing views
 ----------------
 
 The timing views are written one corner a session, from constraints without
 a driving cell on the inputs, which would otherwise be counted into every
-arc. The top's constraints have no switch for this, so the top's views read
-a copy without the ``set_driving_cell`` line. The views leave out exceptions
-given with ``-to`` or ``-through``, which makes them tighter where such an
-exception applies (the func-mode false path to ``scan_out``).
+arc. The constraints of both levels leave out ``set_driving_cell`` when
+``SDC_FOR_VIEWS`` is set, as it is in the sessions that write the views.
+The views leave out exceptions given with ``-to`` or ``-through``, which
+makes them tighter where such an exception applies (the func-mode false
+path to ``scan_out``).
 
 Each clock pin carries its insertion delay as a pair of clock-tree-path arcs,
-early and late. The delays at the smallest input slew in run r08 are listed
-below. The top's early arc is that of its early input-port registers.
+early and late. The rising-edge delays at the smallest input slew in run r12
+are listed below. The top's early arc is that of its early input-port
+registers.
 
 =========  ======  ============  ==========  ==========
 Level      Corner  Clock         Early (ps)  Late (ps)
 =========  ======  ============  ==========  ==========
-eqi_port   SS      ``core_clk``  130.93      161.12
-eqi_port   TT      ``core_clk``  97.87       123.49
-eqi_port   FF      ``core_clk``  79.37       102.34
-eqi_top    SS      ``core_clk``  368.97      490.37
-eqi_top    SS      ``mgmt_clk``  89.17       100.71
-eqi_top    TT      ``core_clk``  283.79      381.03
-eqi_top    TT      ``mgmt_clk``  65.40       75.06
-eqi_top    FF      ``core_clk``  233.91      318.61
-eqi_top    FF      ``mgmt_clk``  52.04       61.66
+eqi_port   SS      ``core_clk``  131.10      163.10
+eqi_port   TT      ``core_clk``  100.41      124.50
+eqi_port   FF      ``core_clk``  81.03       104.01
+eqi_top    SS      ``core_clk``  381.35      460.87
+eqi_top    SS      ``mgmt_clk``  102.52      115.46
+eqi_top    TT      ``core_clk``  296.19      361.82
+eqi_top    TT      ``mgmt_clk``  77.61       87.21
+eqi_top    FF      ``core_clk``  247.65      308.93
+eqi_top    FF      ``mgmt_clk``  63.39       72.36
 =========  ======  ============  ==========  ==========
 
 5. Checks
@@ -265,8 +271,8 @@ arc. At the top it also fails on any chip track that an M7 obstruction
 reaches. ``make handoff-views handoff-check HANDOFF_LAYOUT=DIR
 HANDOFF_DIR=DIR`` repeats both from a saved copy of the routed levels.
 
-In run r08 all 22 rules of the read-back passed, and all 12 timing sessions
-agreed within 1 ps, so ``make handoff`` ended with exit 0.
+In run r12 all 22 rules of the read-back passed, and all 12 timing sessions
+agreed within 1.0 ps, so ``make handoff`` ended with exit 0.
 
 Each check is seen to fail on a spoiled input in the self-test cases listed
 below.
@@ -297,9 +303,11 @@ is why the comparison covers every port.
   (top) more slack than with the hand-off files, while the worst setup and
   hold slacks agreed within 0.4 ps. The hand-off files follow the router's
   reading, in which the receiving register is clocked early for setup. This
-  comparison was not repeated on runs r06 to r08.
+  comparison rests on that trial layout alone and was not repeated on runs
+  r06 to r08 or on run r12.
 - On the same trial layout the func SS files of both levels were read by
   OpenROAD's timer without an error or a warning. The files of runs r06 to
-  r08 were read only by the router, and no file has been read by the chip's own tools.
+  r08 and of run r12 were read only by the router, and no file has been read
+  by the chip's own tools.
 - The top's timing views and constraints rest on the partition's timing views,
   and so on the register file's typical-only model.

@@ -163,6 +163,15 @@ clock pin (section 7). An input delay is the budget plus the late (maximum)
 or early (minimum) arrival, and an output delay is the budget less the
 early (maximum) or late (minimum) arrival, less the credit.
 
+The hand-off constraints take the reference by the same rule, but on the
+router's extraction, which is the handed-off SPEF. Its clock arrivals at the
+top lie earlier than sign-off's, so the reference register's arrivals in
+the hand-off files of run r12 are 6.9 to 9.4 ps earlier on ``core_clk``
+(SS 408.9 and 468.5 ps, TT 316.8 and 368.0 ps, FF 266.4 and 309.6 ps, early
+and late) and within 1.6 ps on ``mgmt_clk``. The files agree with the
+handed-off SPEF within 1 ps (Hand-off Views, section 3.3), and the chip
+should time the block with the two together.
+
 The top's input-port registers are clocked ahead of its other registers to
 spare hold cells (Design Plan, section 4.1), by an offset of 45 ps at SS.
 The port registers must lie within 5% of the period of their mean, 50 ps on

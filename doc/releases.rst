@@ -12,8 +12,8 @@ Each release of Mudstone-EQI is a design commit. Both levels, the
 partition ``eqi_port`` and the top ``eqi_top``, are built and signed off with
 ``make signoff`` from that commit alone. Release 1.0 is the frozen base,
 release 1.1 changes the partition by an ECO on its routed database, release
-1.2 rebuilds the top level, and release 2.0 is the same pipe at a
-``core_clk`` period of 1.000 ns.
+1.2 rebuilds the top level, release 2.0 is the same pipe at a
+``core_clk`` period of 1.000 ns, and release 2.0.1 closes its flat hold.
 
 The releases are listed below with their design commits and the runs that
 signed them off. Releases 1.0 to 1.2 stay buildable from their own commits.
@@ -28,6 +28,8 @@ Release  Design commit  Run   Change
                               partition of release 1.1
 2.0      10fc86d        r10   ``core_clk`` at 1.000 ns, release 1.1's function
                               in the sources, spare cells (section 4)
+2.0.1    e39d0b1        r12   One reference for the port budgets, flat hold
+                              closed, top's hold margin 8 ps (section 5)
 =======  =============  ====  ===================================================
 
 A sign-off of releases 1.0 to 1.2 from their own commits now meets the
@@ -360,3 +362,73 @@ Port registers                   within 50 ps of their mean      within 58.8 ps 
 Spare cells                      in both levels                  none
 ===============================  ==============================  ==============================
 
+
+5. Release 2.0.1
+================
+
+5.1 Change
+----------
+
+Release 2.0.1 closes the flat hold miss of release 2.0 at its cause and
+leaves the pipe as it was, but for hold cells at the top. Its sign-off is
+run r12 (SIGNOFF PASS at both levels, with the correlation passing after a
+script fix), and its diagnosis is Run r11.
+
+The flat timing of the pipe read hold at FF -8.0 ps at 156 of the top's
+input-port ends, where the top's own sign-off read +2.6 ps. The flat run
+took the port budgets' reference register from the mean over every register
+of the pipe, the partitions' included, whose mean arrival lies 13.9 ps ahead
+of the top's at SS, so its reference launched 10.6 ps earlier at FF. The
+changes from release 2.0 are the following:
+
+- the reference of the port budgets is defined in the Integration Notes,
+  section 4, as the mean arrival at the top's own registers, and the flat
+  timing takes the top's register nearest that mean and fails where it
+  launches more than 0.5 ps from the one the top's sign-off took
+- every stage and script that extracts or reads parasitics reads the
+  constraints again after the wires, in one procedure of the stage loader
+- the top's routed hold margin is 8 ps (was 7 ps), the largest shift from
+  the repair's reading to sign-off's over every end under 50 ps, measured
+  by the new script ``make hold-shift``, which is a sign-off item
+- CI places the top on views of the placed partition, so the top's sign-off
+  checks need no routed partition, and the source self-test cases build
+  their two benches side by side
+
+The RTL, the partition's layout and the constraints' budgets are those of
+release 2.0.
+
+5.2 Commit and run
+------------------
+
+Release 2.0.1 is the design of commit e39d0b1. It was signed off by run
+r12, one ``make signoff`` and then ``make handoff`` from a fresh clone of
+that commit with an empty build folder and HOME (Run r12: release 2.0.1).
+Both levels passed (SIGNOFF PASS), with the sign-off's lock check N/A on
+that run and passing when run afterwards on the same clone. The
+correlation script failed on the run and passed on its layouts after commit
+bb10b57 (Run r12, section 3).
+
+5.3 Targets
+-----------
+
+The targets of release 2.0.1 that differ from release 2.0's are listed
+below.
+
+===============================  ==============================  ==============================
+Target                           Release 2.0.1 (run r12)         Release 2.0 (run r10)
+===============================  ==============================  ==============================
+Flat hold of the pipe at FF      +3.8 ps                         -8.0 ps at 156 ends
+Flat hold of the pipe at SS      +27.7 ps                        +21.4 ps
+Top's hold at FF                 +3.8 ps                         +2.6 ps
+Top's routed hold margin         8 ps against a shift of 7.1 ps  7 ps against 6.4 ps (1,000 ends)
+Top hold cells                   1,179                           1,158
+Correlation, top                 97.4% (after bb10b57)           98.5%
+Mutants, partition               28/30, 19/20                    29/30, 19/20
+CI, quiet machine                39:14 (2,342 s of steps)        43:20 (2,594 s), at 22fffe7
+===============================  ==============================  ==============================
+
+5.4 Open items
+--------------
+
+The open items of release 2.0.1 are those of the README, section Open
+items, at the README commit of this release.

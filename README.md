@@ -6,51 +6,56 @@ heavy-hitter table, moves a flow that crosses a byte threshold from its class
 queue to one of 24 dedicated queues, and holds that queue at the queue manager
 until the flow's older descriptors have left, so the flow stays in order. It
 is built on the ASAP7 PDK as the top level `eqi_top` with eight hardened
-`eqi_port` partitions and 72 two-port SRAM macros, at 1 GHz (release 2.0).
+`eqi_port` partitions and 72 two-port SRAM macros, at 1 GHz (release 2.0.1).
 
-![eqi_top of release 2.0 after routing, run r10](runs/r10/eqi_top_routed.png)
+![eqi_top of release 2.0.1 after routing, run r12](runs/r12/eqi_top_routed.png)
 
 ## Status
 
-Release 2.0 is the current release: the 1 GHz speed grade. It is the pipe of
-release 1.2, cycle for cycle at its pins, with release 1.1's function in the
-sources, closed at a `core_clk` period of 1.000 ns at both levels, with
-spare cells in both levels (Run r09: trials of the 1 GHz speed grade; Run
-r10: release 2.0). Its figures come from run r10, one `make signoff` and then
-`make handoff` from a fresh clone of commit `10fc86d` with an empty build
-folder and HOME, 8 threads. Both levels are signed off (SIGNOFF PASS,
-`eqi_port` and `eqi_top`), and the hand-off views were built and checked.
-Of the project's own scripts on that run, 15 passed and 2 failed: the flat
-timing of the pipe misses hold at FF by 8.0 ps, and the correlation and flat
-timing stopped on the spare cells' open outputs, which they counted as
-drivers without parasitics. Commit `159c6d9` fixes that count, and the
-correlation then passed on the run's layouts. The flat hold miss is open
-(`signoff/pending`), so release 2.0 is not signed off as a whole.
+Release 2.0.1 is the current release. It is release 2.0, the 1 GHz speed
+grade, with the flat hold miss of the pipe closed at its cause: the flat
+timing took the port budgets' reference from the mean over the partitions'
+registers as well, which lie 13.9 ps ahead of the top's, so its reference
+launched 10.6 ps early at FF (Run r11). The reference is now defined once,
+as the mean arrival at the top's own registers (Integration Notes, section
+4), and every analysis takes it. Its figures come from run r12, one `make
+signoff` and then `make handoff` from a fresh clone of commit `e39d0b1` with
+an empty build folder and HOME, 8 threads. Both levels are signed off
+(SIGNOFF PASS, `eqi_port` and `eqi_top`), the flat timing of the pipe passes
+at SS and FF, and the hand-off views were built and checked. Of the
+project's own scripts on that run 17 passed and 1 failed: the correlation,
+whose two sides took their reference registers at different points. Commit
+`bb10b57` fixes it, and it then passed on the run's layouts (Run r12,
+section 3). The sign-off's lock check read N/A on that run, as the clone's
+parent held no locked files, and passed when run afterwards on the same
+clone. So release 2.0.1 is signed off at both levels, with the correlation
+passing only after a script fix.
 
-The table gives the targets of release 2.0 against the figures of run r10.
+The table gives the targets of release 2.0.1 against the figures of run r12.
 
-| Target | Specification or bound | Release 2.0 | Run |
+| Target | Specification or bound | Release 2.0.1 | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (partition, top) | r10 |
-| `core_clk` period | at most 1.000 ns (specification 1.176 ns) | 1.000 ns at both levels | r10 |
-| Setup at SS, 5% OCV | WNS >= 0 | +25.2 ps (partition), +50.9 ps (top), +38.1 ps flat | r10 |
-| Hold at SS and FF | WNS >= 0 | +13.1 ps (partition), +2.6 ps (top) at FF; flat +21.4 ps at SS, **-8.0 ps at FF (156 ends), missed** | r10 |
-| Throughput and latency | 1,000 Mdesc/s, at most 8 cycles | 1,000 Mdesc/s, 7 cycles | r10 |
-| Port registers within 5% of their mean | 50 ps, 5 ps kept in hand | 39.8 ps worst corner (sign-off) | r10 |
-| Hold cells in the top's layout | at most 1,500 | 1,158 (partition 961) | r10 |
-| Spare cells | about 1% of each level | 187 a partition, 180 at the top | r10 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.38%, 0.92% | r10 |
-| Power at the workload | reported | 527.3 mW top (partition 64.8 mW) | r10 |
-| Router markers | 0 | 0 at both levels | r10 |
-| Stage gates | pass | pass at both levels | r10 |
-| Correlation | 95% within 25 ps | 100.0% (partition), 98.5% (top), after `159c6d9` | r10 |
-| SLVT share | at most 25%, no SLVT sequential cells | 3.3% (partition), 3.4% (top), none | r10 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29/30, 19/20 (partition); 30/30, 20/20 (top) | r10 |
-| Bench runs | all pass | 12 of 12 | r10 |
-| Scan shift | every chain | 70 chains, 29,522 flops | r10 |
-| Pipe cells | about 180,000 routed | 177,357 (19,794 a partition, 19,005 top) | r10 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | built and checked, 12 sessions within 1 ps | r10 |
-| CI | at most 20 minutes | not measured on the quiet machine (35 min on 8 cores beside whole sign-off runs) | - |
+| Sign-off verdict | SIGNOFF PASS | PASS (partition, top) | r12 |
+| `core_clk` period | at most 1.000 ns (specification 1.176 ns) | 1.000 ns at both levels | r12 |
+| Setup at SS, 5% OCV | WNS >= 0 | +25.2 ps (partition), +50.9 ps (top), +38.1 ps flat | r12 |
+| Hold at SS and FF | WNS >= 0 | +13.1 ps (partition), +3.8 ps (top) at FF; flat +27.7 ps at SS, +3.8 ps at FF | r12 |
+| Top's hold margin | at least the repair-to-sign-off shift | 8 ps against 7.1 ps (FF) and 6.6 ps (SS) | r12 |
+| Throughput and latency | 1,000 Mdesc/s, at most 8 cycles | 1,000 Mdesc/s, 7 cycles | r12 |
+| Port registers within 5% of their mean | 50 ps, 5 ps kept in hand | 39.8 ps (SS), 34.5 ps (TT), 31.6 ps (FF) | r12 |
+| Hold cells in the top's layout | at most 1,500 | 1,179 (partition 961) | r12 |
+| Spare cells | about 1% of each level | 187 a partition, 180 at the top | r12 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.38%, 0.92% | r12 |
+| Power at the workload | reported | 527.3 mW top (partition 64.8 mW) | r12 |
+| Router markers | 0 | 0 at both levels | r12 |
+| Stage gates | pass | pass at both levels | r12 |
+| Correlation | 95% within 25 ps | 100.0% (partition), 97.4% (top), after `bb10b57` | r12 |
+| SLVT share | at most 25%, no SLVT sequential cells | 3.3% (partition), 3.4% (top), none | r12 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28/30, 19/20 (partition); 30/30, 20/20 (top) | r12 |
+| Bench runs | all pass | 12 of 12 | r12 |
+| Scan shift | every chain | 70 chains, 29,522 flops | r12 |
+| Pipe cells | about 180,000 routed | 177,378 (19,794 a partition, 19,026 top) | r12 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | built and checked, 12 sessions within 1 ps | r12 |
+| CI | at most 20 minutes | **39 min 14 s on the quiet machine, missed** (43 min 20 s before; the sign-off's simulator builds set the floor) | r12 |
 
 ## Releases
 
@@ -62,6 +67,7 @@ Each release is listed below with the commits and the run behind its figures.
 | 1.1 | ac409f3 | 606c903 | r07 | `THRESHOLD` of zero turns migration off, ECO on the routed partition |
 | 1.2 | 16f6cf7 | 28e16e8 | r08 | the top's hold cells removed by cause, partition of release 1.1 |
 | 2.0 | 10fc86d | 7163fb5 | r10 | 1 GHz speed grade, release 1.1's function in the sources, spare cells |
+| 2.0.1 | e39d0b1 | @README@ | r12 | flat hold closed by one reference for the port budgets, top's hold margin 8 ps, CI 43 to 39 min |
 
 The full tables of every release are in [Releases](doc/releases.rst), and
 each release builds with `make signoff` from its own design commit. Releases
@@ -71,13 +77,16 @@ so their runs r06 to r08 stand as their records.
 
 ## Open items
 
-- The flat timing of the pipe misses hold at FF by 8.0 ps on 156 of the top's input-port ends (for example `desc_in_data[205]` to `g_port[2].u_in_regs.port_desc_data[13]`), which the top's own sign-off passes at +2.6 ps. The cause was not examined (`signoff/pending`).
-- The top's hold margin at FF keeps 2.6 ps at sign-off; the shift behind it was measured once, on the development build (Design Plan, section 6.1).
-- The derates on the top's 447 ps clock latency, the cause of the input ports' hold cells, are not removed: a stronger trunk moved the latency by 22 ps at most, and the partition's tree from strong buffers raised its insertion delay (Run r09, section 3).
+- The top's hold at FF keeps +3.8 ps at sign-off and in the flat timing. It rests on the routed repair's margin of 8 ps against a largest shift of 7.1 ps to sign-off, measured twice (Design Plan, section 6.1).
+- The clock-tree and global-route stages choose the port budgets' reference register before their wire estimate, so their port-path slacks differ from sign-off's choice; the stages that extract, and the correlation, read the constraints again after the wires.
+- The partitions' registers lie 13.9 ps ahead of the top's at SS (flat bound 30 ps). This no longer moves the port reference, but paths from the top into a partition have that much less than the split of the Design Plan, section 6, assumes (review J5).
+- The hand-off constraints take the reference on the router's extraction, whose `core_clk` arrivals at the top lie 6.9 to 9.4 ps earlier than sign-off's; they agree with the handed-off SPEF, not with the sign-off figures of the Integration Notes, section 4 (review J7).
+- The block was timed from the reference register's early and late arrivals, and the chip's derates on its own clock paths that the block's pin does not share are the chip's to cover (Integration Notes, section 4; review J2).
+- CI takes 39 minutes on this machine with nothing else running, against the aim of 20: each sign-off's bench, coverage and mutant checks build the whole pipe's testbench (about 490 s of single-threaded conversion a model), and 20,446 CPU seconds cannot fit in 20 minutes on 15 cores (Run r12, section 4). The CI machine was not timed for this release.
+- The derates on the top's 447 ps clock latency, the cause of the input ports' hold cells, are not removed (Run r09, section 3).
 - A west-strip spare flip-flop used for a `mgmt_clk` fix must leave its `core_clk` chain (review G2).
 - The clock-tree stage still reads both corners in one session (review H1 of release 1.2); the global route no longer repairs hold at the top.
-- CI time on the quiet machine was not measured for this release; the last run took 2,118 s on 8 cores beside whole sign-off runs.
-- The partition's mutant check keeps two survivors (queue map line 85, heavy-hitter table line 71), which change no output and fail the enable check.
+- The partition's mutant check keeps three survivors on this machine: queue map line 85 and heavy-hitter table line 71, which change no output and fail the enable check, and a clock gate's test enable inverted (line 13 of the clock-gate wrapper), which the sign-off sets aside only when its analysis finishes in time (Run r12, section 1). No test covers the last.
 - The test of a zero `THRESHOLD` racing a migration for the last free queue accepts either outcome inside the window.
 - The sign-off's RTL check leaves `u_migrate.pool_free[1]` to `[4]` undecided, and the equivalence check proves all registers.
 - The drop analysis spreads a partition's current evenly along its pins (Design Plan, section 5.4).
@@ -92,8 +101,9 @@ CI runs `.ci/run`, which checks the packages and then calls the test command
     make check
 
 It runs the sign-off's lock, design, bench, mutant and coverage checks of
-both levels, the layout flow through placement (the top's flow routes the
-partition first), the equivalence check of the partition, the early
+both levels, the layout flow through placement (the top is placed on views
+of the placed partition, so the top's sign-off checks need no routed
+partition), the equivalence check of the partition, the early
 sign-off, the floorplan checks, the enable check and the self-test cases of
 the project's own checks. Independent steps run side by side on `CI_CORES`
 cores. The other targets are these:
@@ -102,6 +112,7 @@ cores. The other targets are these:
 - `make signoff` builds everything from a clean checkout and runs the whole sign-off of both levels, then the project's own scripts.
 - `make handoff` writes the hand-off views of both levels to `build/handoff` and checks them.
 - `make hold-cells` counts each level's hold cells by stage and class of end.
+- `make hold-shift` compares each level's routed-repair hold slack with sign-off's, end by end, against the repair's margin.
 - `make path-classes` sorts a level's 1,000 worst setup ends at SS by cause (`PATHS_LEVEL`, `PATHS_STAGE` placed or routed, `PATHS_DB`) and writes the table to `build/own/paths`.
 - `make ir-map` draws the top's drop by layer from its sign-off.
 - `make rc-fit` fits the wire estimates to extraction.

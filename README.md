@@ -67,7 +67,7 @@ Each release is listed below with the commits and the run behind its figures.
 | 1.1 | ac409f3 | 606c903 | r07 | `THRESHOLD` of zero turns migration off, ECO on the routed partition |
 | 1.2 | 16f6cf7 | 28e16e8 | r08 | the top's hold cells removed by cause, partition of release 1.1 |
 | 2.0 | 10fc86d | 7163fb5 | r10 | 1 GHz speed grade, release 1.1's function in the sources, spare cells |
-| 2.0.1 | e39d0b1 | @README@ | r12 | flat hold closed by one reference for the port budgets, top's hold margin 8 ps, CI 43 to 39 min |
+| 2.0.1 | e39d0b1 | 268080e | r12 | flat hold closed by one reference for the port budgets, top's hold margin 8 ps, CI 43 to 39 min |
 
 The full tables of every release are in [Releases](doc/releases.rst), and
 each release builds with `make signoff` from its own design commit. Releases

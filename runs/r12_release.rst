@@ -18,9 +18,9 @@ those of the development build (``eqi_port`` 0b022963..., that of run r10,
 and ``eqi_top`` c3b5f001..., SHA-256). Of the project's scripts 17 passed
 and 1 failed (``signoff: 17 passed, 1 failed``, the correlation, section 3).
 
-The sign-off's lock check read N/A at both levels (``there is no
-../shared/lock, so nothing was compared``), because the clone's parent
-folder held no copy of the locked files when the run started. The lock was
+The sign-off's lock check read N/A at both levels, because the clone's
+parent folder held no copy of the locked files when the run started, so
+nothing was compared. The lock was
 then compared on the same clone: ``signoff lock`` gave ``LOCK PASS`` (0 of 12
 locked files missing or changed), and ``--only lock`` passed at both levels.
 

@@ -135,8 +135,10 @@ constraints the reference is the register whose arrival lies nearest that
 mean. The top's sign-off, its routed repair, the flat timing of the pipe
 and the hand-off constraints all take it so. The reference arrival is
 listed below as an insertion delay from each clock pin, with the early and
-late arrival of the reference register, which the block was timed from
-(run r12, release 2.0.1).
+late arrival of the reference register, which the block was timed from.
+They were read from the top's sign-off netlist and parasitics of run r12
+(release 2.0.1) with the block's constraints, one corner a session, and
+the means agree with the sign-off's own figures within 0.1 ps.
 
 ============  ======  ==========  =========  =========
 Clock pin     Corner  Early (ps)  Mean (ps)  Late (ps)

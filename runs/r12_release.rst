@@ -67,7 +67,7 @@ register at each corner, the same as sign-off's at SS and one launching
 
 The partitions' registers still lie 13.9 ps ahead of the top's at SS (433.7
 against 447.6 ps) and 12.5 ps at FF. The reference arrival, listed in the
-Integration Notes (section 4), is that of run r10 to 0.1 ps at every corner.
+Integration Notes (section 4), is that of run r10 to 0.1 ps at SS and FF (TT was not compared).
 
 The top's 1,179 hold cells are 861 behind input ports, 259 on scan inputs,
 43 between registers, 10 behind partition outputs, 2 at clock-gate enables,

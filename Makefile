@@ -172,12 +172,13 @@ ci-floorplan-top: eqi_top-dpl
 # ---------------------------------------------------------------- self-test cases
 # The cases that read only the sources run from the start of CI, the others
 # once both levels are placed. Together they are every case of check-selftest.
-CI_SELFTEST_SOURCES := bench_scan_fault bench_open_window xcheck_short_reset xcheck_forced_unknown gate_short_margin
-
-.PHONY: ci-selftest-sources ci-selftest-layout
 # The two bench cases each build the bench, so they run beside each other and
 # beside the other cases.
-CI_SOURCE_GROUPS := bench_scan_fault bench_open_window xcheck_short_reset,xcheck_forced_unknown,gate_short_margin
+comma               := ,
+CI_SOURCE_GROUPS    := bench_scan_fault bench_open_window xcheck_short_reset,xcheck_forced_unknown,gate_short_margin
+CI_SELFTEST_SOURCES := $(subst $(comma), ,$(CI_SOURCE_GROUPS))
+
+.PHONY: ci-selftest-sources ci-selftest-layout
 
 ci-selftest-sources:
 	@mkdir -p $(CI_DIR)/sources; pids=""; \

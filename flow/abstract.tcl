@@ -9,11 +9,7 @@ file mkdir $views
 
 # A placed partition, whose views only place the top, is timed on
 # estimated wires.
-if {$clocks_built} {
-  load_parasitics extract
-} else {
-  estimate_parasitics -placement
-}
+load_parasitics [expr {$clocks_built ? "extract" : "placement"}]
 
 # ---------------------------------------------------------------- supply pins
 # The top's drop analysis draws a block's current at the middle of each of

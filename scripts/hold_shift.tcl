@@ -153,18 +153,14 @@ if {$side eq "repair"} {
 }
 
 # ---------------------------------------------------------------- worst ends
-# Sign-off's session names the ends; the repair's gives its slack at each.
+# Sign-off's session names the ends under the window; the repair's gives
+# its slack at each, up to 1 ns.
+set slack_max [expr {$side eq "signoff" ? $shift(window) : 1000}]
 set stream [open $::env(FLOW_OUTPUT).tsv.new w]
 puts $stream "cells\t[llength [get_cells -filter {ref_name !~ FILLER* && ref_name !~ TAPCELL* && ref_name !~ DECAP*} *]]"
-if {$side eq "signoff"} {
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
-                  -slack_max $shift(window)] {
-    puts $stream "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
-  }
-} else {
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack -slack_max 1000] {
-    puts $stream "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
-  }
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
+                -slack_max $slack_max] {
+  puts $stream "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
 }
 close $stream
 file rename -force $::env(FLOW_OUTPUT).tsv.new $::env(FLOW_OUTPUT).tsv

@@ -124,9 +124,9 @@ correlation:
 # ============================================================================
 # Hold shift
 # ============================================================================
-# The routed repair's hold slack against sign-off's at sign-off's worst
-# ends, at FF and SS. Each level's repair margin must cover the largest
-# shift (Design Plan, section 6.1).
+# The routed repair's hold slack against sign-off's at every end that
+# sign-off reads under 50 ps, at FF and SS. Each level's repair margin must
+# cover the largest shift (Design Plan, section 6.1).
 
 hold_shift = env $($(1)_ENV) FLOW_INPUT=$(FLOW_DIR)/$(1)/9_eco.odb SHIFT_PNR="$(PNR)" \
              SHIFT_OUT=$(OWN_DIR)/hold_shift/$(1) SHIFT_SIGNOFF=$(SIGNOFF_OUT)/$(1) $(2) $(PNR) scripts/hold_shift.tcl

@@ -134,16 +134,29 @@ sent (its value before the first descriptor after a reset is undefined).
 3.3 Dequeue event
 -----------------
 
+The fields of a dequeue event are listed below.
+
 ==========  ======  =========================================================
 Bits        Name    Description
 ==========  ======  =========================================================
-[4:0]       queue   Queue from which one descriptor was dequeued
+[4:0]       queue   Queue from which one descriptor was dequeued, or the
+                    queue of a flush event
 [18:5]      len     Byte length of the dequeued descriptor (not used)
-[19]        -       Reserved, ignored
+[19]        flush   1 marks a flush event
 ==========  ======  =========================================================
 
 A dequeue event for a queue whose depth is zero, or for a queue number of
-8 + DQ or above, is dropped and counted in ``DEQ_DROPPED``.
+8 + DQ or above, is dropped and counted in ``DEQ_DROPPED``. With DQ = 24 the
+queue field holds no number of 8 + DQ or above.
+
+An event with bit 19 set is a flush event. A flush event acts on nothing.
+No depth counter, drain counter, hold bit, idle time or place in the least
+recently used order changes, and ``DEQ_DROPPED`` is not incremented,
+whatever the queue and its depth. The pins and registers behave cycle for
+cycle as if ``deq_in_valid`` had been low in that cycle. Section 4.7 gives
+the outcome of a flush event beside other requests. Elsewhere in this
+document a dequeue event is one with bit 19 clear, and it acts as in
+release 2.0.1.
 
 3.4 Hold mask
 -------------
@@ -300,7 +313,8 @@ descriptor is sent to the same queue sees the depth before that increment.
 4.7 Where requests meet
 -----------------------
 
-The table below gives the outcome where two requests meet on one resource.
+The table below gives the outcome where two requests meet on one resource,
+and that of a flush event (section 3.3) at the edges of the dequeue rules.
 
 =============================================  ==============================================
 Case                                           Outcome
@@ -326,6 +340,22 @@ Register write and descriptors in flight       Either value may be used by descr
 A ``THRESHOLD`` write of zero and a migration   The migration may take place if its descriptor
 that takes the last free queue                 is within 32 cycles of the response; the queue
                                                is then owned and used as any other (4.3)
+Flush event and descriptor on one queue in     The descriptor increments the depth as usual.
+one cycle                                      At depth zero too the flush is not counted in
+                                               ``DEQ_DROPPED``
+Flush event of a class queue applied in the    The copy is the whole depth, with no dequeue
+cycle of a migration's drain copy of it        taken off, and the hold bit is set if it is
+                                               not zero (4.4)
+Flush event, then a dequeue event of the same  Only the dequeue event acts. The depth and
+queue in the next cycle                        every drain counter of the queue fall by one,
+                                               or the dequeue is dropped at depth zero
+Flush event for a queue at depth zero          Nothing changes. Not counted in
+                                               ``DEQ_DROPPED``
+Flush event for a queue number of 8 + DQ or    Nothing changes. Not counted in
+above                                          ``DEQ_DROPPED``
+Flush event in the first cycle after a core    Ignored at E0 and E1 as every event is (6.1).
+reset                                          From E2 on nothing changes, and
+                                               ``DEQ_DROPPED`` stays at zero
 =============================================  ==============================================
 
 5. Configuration
@@ -518,4 +548,9 @@ Release  Change
          descriptor that found a queue.
 2.0      ``core_clk`` at 1 GHz (1.000 ns, was 850 MHz), so each port takes up
          to 1,000 Mdesc/s. The pins behave cycle for cycle as in release 1.1.
+2.0.1    Timing closure only. The pins behave as in release 2.0.
+2.1      Bit 19 of a dequeue event marks a flush event, which acts on nothing
+         (sections 3.3 and 4.7). Release 2.0.1 and earlier acted on every
+         dequeue event whatever bit 19 held. All other events behave cycle
+         for cycle as in release 2.0.1.
 =======  ==================================================================

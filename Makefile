@@ -22,6 +22,7 @@ include scripts/own_checks.mk
 include tools/xcheck.mk
 include flow/tech/fit.mk
 include scripts/enables.mk
+include eco/eco.mk
 
 # The bench runs at the speed grade's period, with release 1.1's threshold
 # runs beside the others.

@@ -19,14 +19,6 @@ vars = { SIGNOFF_MODE = "shift" }
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# ---------------------------------------------------------------- structure
-# A dequeue event's byte length (bits 18 to 5) is not used and bit 19 is
-# reserved (Interface Specification, section 3.3).
-[[allow]]
-what   = "unread_input"
-names  = ["deq_in_data[5]", "deq_in_data[6]", "deq_in_data[7]", "deq_in_data[8]", "deq_in_data[9]", "deq_in_data[10]", "deq_in_data[11]", "deq_in_data[12]", "deq_in_data[13]", "deq_in_data[14]", "deq_in_data[15]", "deq_in_data[16]", "deq_in_data[17]", "deq_in_data[18]", "deq_in_data[19]"]
-reason = "dequeue byte length and reserved bit are not used by the partition"
-
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

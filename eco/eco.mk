@@ -189,7 +189,14 @@ eco-views: $(ECO_VIEW_FILES)
 # final layout equal to its start, and its GDS holds the changed partition.
 ECO_TOP := $(ECO_DIR)/eqi_top
 
-$(ECO_TOP)/final.def: $(FLOW_DIR)/eqi_top/final.gds
+$(ECO_TOP)/flush_drive.txt: $(FLOW_DIR)/eqi_top/final.gds eco/top_drive.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/top_drive.py --netlist $(FLOW_DIR)/eqi_top/final.v --block eqi_port --bus deq_in_data --bit 19 --width 20 \
+	  --register 'g_port[{index}].u_in_regs.port_deq_data[19]$$_DFF_P_' > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
+
+$(ECO_TOP)/final.def: $(FLOW_DIR)/eqi_top/final.gds $(ECO_TOP)/flush_drive.txt
 	mkdir -p $(@D)
 	{ head -1 $(FLOW_DIR)/eqi_top/final.def; echo "# release 2.1: release 2.0.1's layout of eqi_top with the ECO'd eqi_port"; \
 	  tail -n +2 $(FLOW_DIR)/eqi_top/final.def; } > $@.new

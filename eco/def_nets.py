@@ -22,6 +22,8 @@ import sys
 # LEF: layer widths and via layers
 # ============================================================================
 
+SPACINGS = {}                     # least spacing of each routing layer, um
+
 def read_lef(paths):
     widths, via_layers, metals = {}, {}, []
     for path in paths:
@@ -32,6 +34,8 @@ def read_lef(paths):
                 metals.append(name)
                 width = re.search(r"^\s*WIDTH\s+([\d.]+)", body, flags=re.M)
                 widths[name] = float(width.group(1))
+                spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, flags=re.M)
+                SPACINGS[name] = float(spacing.group(1)) if spacing else 0.0
         for match in re.finditer(r"^VIA\s+(\S+)(.*?)^END\s+\1", text, flags=re.S | re.M):
             via_layers[match.group(1)] = re.findall(r"^\s*LAYER\s+(\S+)", match.group(2), flags=re.M)
     return widths, via_layers, metals
@@ -75,8 +79,8 @@ def ndr_widths(text):
     section = re.search(r"^NONDEFAULTRULES\s+\d+\s*;(.*?)^END NONDEFAULTRULES", text, flags=re.S | re.M)
     if section:
         for rule in re.finditer(r"-\s+(\S+)(.*?);", section.group(1), flags=re.S):
-            rules[rule.group(1)] = {layer: int(width) for layer, width in
-                                    re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)", rule.group(2))}
+            rules[rule.group(1)] = {layer: (int(width), int(spacing)) for layer, width, spacing in
+                                    re.findall(r"\+\s*LAYER\s+(\S+)\s+WIDTH\s+(\d+)\s+SPACING\s+(\d+)", rule.group(2))}
     return rules
 
 
@@ -129,7 +133,7 @@ def wiring_shapes(entry, widths, via_layers, metals, dbu, rules):
                     index += 1
                 else:
                     index += 2
-            width = (rule_widths.get(layer) if rule_widths and not taper else None) or round(widths[layer] * dbu)
+            width = (rule_widths[layer][0] if layer in rule_widths and not taper else None) or round(widths[layer] * dbu)
             last = None
             continue
         if token == "(":
@@ -171,7 +175,7 @@ def wiring_shapes(entry, widths, via_layers, metals, dbu, rules):
             if len(others) != 1:
                 raise SystemExit(f"def_nets: via {token} of {entry_name(entry)} does not leave {layer}")
             layer = others[0]
-            width = (rule_widths.get(layer) if rule_widths and not taper else None) or round(widths[layer] * dbu)
+            width = (rule_widths[layer][0] if layer in rule_widths and not taper else None) or round(widths[layer] * dbu)
             index += 1
             if index < len(tokens) and tokens[index] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
                 index += 1
@@ -182,6 +186,15 @@ def wiring_shapes(entry, widths, via_layers, metals, dbu, rules):
 
 def special_entry(entry, widths, via_layers, metals, dbu, rules):
     rects, vias = wiring_shapes(entry, widths, via_layers, metals, dbu, rules)
+    # Special wiring keeps only the layer's own spacing, so a net with a
+    # wider non-default spacing is held by rectangles grown by the difference.
+    rule = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", entry)
+    if rule and rule.group(1) in rules:
+        grown = []
+        for layer, x0, y0, x1, y1 in rects:
+            extra = max(0, rules[rule.group(1)].get(layer, (0, 0))[1] - round(SPACINGS.get(layer, 0.0) * dbu))
+            grown.append((layer, x0 - extra, y0 - extra, x1 + extra, y1 + extra))
+        rects = grown
     connections = re.split(r"\s\+\s*(?=[A-Z])", entry)[0].rstrip(" ;")
     use = re.search(r"\+\s*USE\s+(\S+)", entry)
     lines = [connections]

@@ -30,8 +30,9 @@ eco-tree: $(ECO_TREE)/applied.txt
 # The same runs as release 2.0.1, with the patched sources first on every
 # include path. ECO_BENCH_RTL = rtl runs the patched bench on release
 # 2.0.1's RTL, where the new cases must fail.
-ECO_BENCH_DIR ?= $(ECO_DIR)/bench
-ECO_BENCH_RTL ?= $(ECO_TREE)/rtl
+ECO_BENCH_DIR   ?= $(ECO_DIR)/bench
+ECO_BENCH_RTL   ?= $(ECO_TREE)/rtl
+ECO_BENCH_FLAGS ?=
 
 .PHONY: eco-bench
 eco-bench: $(ECO_TREE)/applied.txt
@@ -39,7 +40,7 @@ eco-bench: $(ECO_TREE)/applied.txt
 	  BENCH_RTL="$(ECO_BENCH_RTL)/eqi_pkg.sv $(filter-out $(ECO_BENCH_RTL)/eqi_pkg.sv,$(sort $(wildcard $(ECO_BENCH_RTL)/*.sv))) models/fakeregfile_128x64.sv tb/cells/ICGx2_ASAP7_75t_L.sv" \
 	  BENCH_TB="$(addprefix $(ECO_TREE)/tb/,eqi_tb_pkg.sv eqi_ref_model.sv eqi_qm_model.sv eqi_tb.sv)" \
 	  BENCH_INC="$(ECO_TREE)/tb/eqi_tb_common.svh $(ECO_TREE)/tb/eqi_tests.svh" \
-	  VERILATOR_FLAGS="--binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module eqi_tb -I$(ECO_BENCH_RTL) -I$(ECO_TREE)/tb -Imodels --timescale 1ns/1ps"
+	  VERILATOR_FLAGS="--binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module eqi_tb -I$(ECO_BENCH_RTL) -I$(ECO_TREE)/tb -Imodels --timescale 1ns/1ps $(ECO_BENCH_FLAGS)"
 
 # ---------------------------------------------------------------- patched synthesis
 # The partition's RTL from the patched copy, by release 2.0.1's synthesis
@@ -56,8 +57,13 @@ $(ECO_PORT)/synth/eqi_port.v: $(ECO_PORT)/synth.hash
 	  SYNTH_SDC=constraints/eqi_port.sdc SYNTH_OUT=$(@D) $(SYNTH) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-equiv
 eco-synth: $(ECO_PORT)/synth/eqi_port.v
+
+# The patched synthesis proved equal to the patched RTL
+eco-equiv: $(ECO_PORT)/synth/eqi_port.v
+	@$(MAKE) --no-print-directory equiv EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_RTL="$(ECO_PORT_RTL)" \
+	  EQUIV_NETLIST=$(ECO_PORT)/synth/eqi_port.v EQUIV_STAGES=$(ECO_PORT)/synth/stages
 
 # ---------------------------------------------------------------- timing of the routed partition
 $(ECO_PORT)/net_timing.hash: $(FLOW_DIR)/eqi_port/final.gds eco/net_timing.tcl $(eqi_port_COMMON) FORCE
@@ -102,6 +108,9 @@ eco-cone: $(ECO_PORT)/cone.tcl
 # ============================================================================
 
 # ---------------------------------------------------------------- spares, routes and new paths
+# The held copy grows the wires of nets with a wider spacing rule (the clock
+# trunks) by the extra spacing, so the router reports markers between those
+# held shapes and their neighbours. Only a marker on a changed net counts.
 # A round takes the spares (eco_connect.tcl), holds every other net as
 # special wiring and routes the changed nets on ECO_LAYERS (eco_route.tcl),
 # splices their routes into the connected DEF, and times the new paths on
@@ -131,6 +140,9 @@ $(ECO_PORT)/eco.odb: $(ECO_PORT)/eco.hash
 	    FLOW_OUTPUT=$(ECO_PORT)/held_routed $(PNR) eco/eco_route.tcl > $$log.route.log 2>&1 \
 	    || { tail -20 $$log.route.log; exit 1; }; \
 	  grep 'Number of violations' $$log.route.log | tail -1; \
+	  awk 'NR == FNR { changed["net:" $$1] = 1; next } /srcs:/ { for (i = 2; i <= NF; i++) if ($$i in changed) bad++ } \
+	    END { printf "eco: %d router markers on the changed nets\n", bad; exit bad > 0 }' \
+	    $(ECO_PORT)/reports/eco_nets.txt $(ECO_PORT)/reports/eco_route_drc.rpt || exit 1; \
 	  $(PYTHON) eco/def_nets.py splice --def $(ECO_PORT)/connect.def --nets $(ECO_PORT)/reports/eco_nets.txt \
 	    --routed $(ECO_PORT)/held_routed.def --out $(ECO_PORT)/route.def || exit 1; \
 	  env TECH_TCL=$(TECH_DIR)/tech.tcl ECO_DEF=$(ECO_PORT)/route.def FLOW_OUTPUT=$(basename $@) \
@@ -209,6 +221,13 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PORT)/final.gds $(ECO_VIEWS)/eq
 	  --allow-empty 'fakeregfile_.*' --out $@.new > $(ECO_TOP)/gds.log 2>&1 || { cat $(ECO_TOP)/gds.log; exit 1; }
 	mv $@.new $@
 
+# The top's database, netlist and SPEF are release 2.0.1's, beside its DEF
+# and GDS, so that the hand-off finds one layout folder.
+ECO_TOP_SAME := $(addprefix $(ECO_TOP)/,final.odb final.v final.spef)
+
+$(ECO_TOP_SAME): $(ECO_TOP)/%: $(FLOW_DIR)/eqi_top/final.gds $(ECO_TOP)/final.def
+	cp $(FLOW_DIR)/eqi_top/$* $@
+
 .PHONY: eco-top eco
-eco-top: $(ECO_TOP)/final.gds
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP_SAME)
 eco: eco-views eco-top

@@ -121,11 +121,16 @@ set used_report {}
 
 # Takes a spare for a gate of kind with the given pin-to-net list, frees its
 # inputs from the tie net, and connects it.
-proc take_spare {role kind connections} {
+proc take_spare {role kind connections {chosen ""}} {
   global block dbu used touched used_report taken_place role_inst
   set anchors {}
   foreach {pin name} $connections { lappend anchors {*}[net_anchors $name] }
-  lassign [nearest_spare $kind $anchors] inst spare_kind island
+  if {$chosen eq ""} {
+    lassign [nearest_spare $kind $anchors] inst spare_kind island
+  } else {
+    set inst $chosen
+    set island [spare_island $inst]
+  }
   set used([$inst getName]) $role
   set role_inst($role) $inst
   lassign [inst_centre $inst] x y
@@ -176,6 +181,36 @@ foreach gate $eco_gates {
   take_spare $role $kind $connections
 }
 
+# ---------------------------------------------------------------- port buffer
+# Every input port of the layout meets its logic through a buffer, so a new
+# signal that comes from a port takes a spare buffer placed nearest the pin.
+set port [$block findBTerm $eco_signal]
+if {$port ne "NULL"} {
+  set box [$port getBBox]
+  set pin_place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set buffered "eco_net_port_buffer"
+  lassign [nearest_spare BUF [list $pin_place]] buffer_inst
+  set readers {}
+  foreach iterm [[$block findNet $eco_signal] getITerms] { lappend readers $iterm }
+  set taken_place($eco_signal) [list $pin_place]
+  set port_buffer [take_spare port_buffer BUF [list A $eco_signal Y $buffered] $buffer_inst]
+  foreach iterm $readers {
+    set reader [$iterm getInst]
+    set held [$reader isDoNotTouch]
+    $reader setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect [$block findNet $buffered]
+    $reader setDoNotTouch $held
+  }
+  foreach gate $eco_gates {
+    lassign $gate role kind connections
+    set connections [string map [list $eco_signal $buffered] $connections]
+    lappend buffered_gates [list $role $kind $connections]
+  }
+  set eco_gates $buffered_gates
+  set eco_signal $buffered
+}
+
 # ============================================================================
 # Hold on the new signal
 # ============================================================================
@@ -213,8 +248,10 @@ while {$hold < $settings(eco_hold_margin)} {
   set delayed "eco_net_hold_$buffers"
   set buffer [take_spare hold_$buffers BUF [list A $eco_signal Y $delayed]]
   set iterm [$reader findITerm $reader_pin]
+  $reader setDoNotTouch 0
   $iterm disconnect
   $iterm connect [$block findNet $delayed]
+  $reader setDoNotTouch 1
   lappend touched $delayed
   set reader_buffer $buffer
   incr buffers

@@ -63,4 +63,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5
+max    = 7

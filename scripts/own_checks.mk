@@ -153,14 +153,16 @@ stage-gates:
 # power, and the drop at the worst place split by layer. A picture for the
 # run records, not a check: the sign-off's drop figure stands.
 
-IR_MAP_DIR ?= $(OWN_DIR)/ir
+IR_MAP_DIR      ?= $(OWN_DIR)/ir
+IR_SIGNOFF_TOP  ?= eqi_top
+IR_SIGNOFF_PORT ?= eqi_port
 
 .PHONY: ir-map
 ir-map:
 	@block_mw=$$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
-	  $(SIGNOFF_OUT)/eqi_port/report.json) || { echo "FAIL ir_map: no partition power in $(SIGNOFF_OUT)/eqi_port"; exit 1; }; \
+	  $(SIGNOFF_OUT)/$(IR_SIGNOFF_PORT)/report.json) || { echo "FAIL ir_map: no partition power in $(SIGNOFF_OUT)/$(IR_SIGNOFF_PORT)"; exit 1; }; \
 	mkdir -p $(IR_MAP_DIR); \
-	env QT_QPA_PLATFORM=offscreen IR_SIGNOFF=$(SIGNOFF_OUT)/eqi_top IR_OUT=$(IR_MAP_DIR) IR_SOURCES=$(FLOW_DIR)/eqi_top \
+	env QT_QPA_PLATFORM=offscreen IR_SIGNOFF=$(SIGNOFF_OUT)/$(IR_SIGNOFF_TOP) IR_OUT=$(IR_MAP_DIR) IR_SOURCES=$(FLOW_DIR)/eqi_top \
 	  IR_BLOCK_MW=$$block_mw IR_VOLTS=0.7 $(OPENROAD) -no_splash -gui -exit scripts/ir_map.tcl > $(IR_MAP_DIR)/map.log 2>&1 \
 	  || { tail -5 $(IR_MAP_DIR)/map.log; exit 1; }; \
 	grep '^ir_map\|Percentage' $(IR_MAP_DIR)/map.log; \

@@ -273,11 +273,18 @@ SELFTEST_CASES += $(SCAN_CASES) $(XCHECK_CASES)
 BENCH_CASES := bench_scan_fault bench_open_window
 SELFTEST_CASES += $(BENCH_CASES)
 
+# The cases build the bench without the simulator's gate optimization and
+# compile it unoptimized: the bench's inlined test tasks make the gate stage
+# take most of the conversion and one generated file most of the compile.
+# The model computes the same, and builds in about 140 s instead of 1,500.
+SELFTEST_BENCH_FLAGS = $(VERILATOR_FLAGS) -fno-gate -MAKEFLAGS OPT_FAST=-O0
+
 .PHONY: $(addprefix selftest-,$(BENCH_CASES))
 selftest-bench_scan_fault: selftest-%:
 	@rm -rf $(case_dir) && mkdir -p $(case_dir)
-	@$(MAKE) --no-print-directory bench-build > $(case_dir)/build.log 2>&1 || { tail -5 $(case_dir)/build.log; exit 1; }
-	@$(BENCH_BIN) $$(grep -v '^#' tests/cases/$*.args) +period_ns=$(BENCH_PERIOD) > $(case_dir)/bench.log 2>&1 || true
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(case_dir) VERILATOR_FLAGS="$(SELFTEST_BENCH_FLAGS)" \
+	  > $(case_dir)/build.log 2>&1 || { tail -5 $(case_dir)/build.log; exit 1; }
+	@$(case_dir)/obj/V$(BENCH_TOP) $$(grep -v '^#' tests/cases/$*.args) +period_ns=$(BENCH_PERIOD) > $(case_dir)/bench.log 2>&1 || true
 	@verdict=$$(grep -v '^- ' $(case_dir)/bench.log | tail -1); \
 	case "$$verdict" in "BENCH FAIL"*) echo "caught $*: $$(echo $$verdict | cut -c1-100)" ;; \
 	  *) echo "missed $*: last line '$$verdict'"; exit 1 ;; esac
@@ -294,7 +301,7 @@ selftest-bench_open_window: selftest-%:
 	@cp rtl/*.sv $(case_dir)/rtl/
 	@sed -f tests/cases/$*.sed $(file.$*) > $(case_dir)/$(file.$*)
 	@! cmp -s $(file.$*) $(case_dir)/$(file.$*) || { echo "missed $*: the edit changed nothing"; exit 1; }
-	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(case_dir) \
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(case_dir) VERILATOR_FLAGS="$(SELFTEST_BENCH_FLAGS)" \
 	  BENCH_RTL="$(patsubst rtl/%,$(case_dir)/rtl/%,$(BENCH_RTL))" > $(case_dir)/build.log 2>&1 \
 	  || { tail -5 $(case_dir)/build.log; exit 1; }
 	@$(case_dir)/obj/V$(BENCH_TOP) $$(grep -v '^#' tests/cases/$*.args) +period_ns=$(BENCH_PERIOD) \

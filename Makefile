@@ -87,6 +87,8 @@ floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.p
 
 CI_CORES          ?= 15
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
+# Held in a variable, since a comma in a call's argument would split it
+CI_BASE_CHECKS ?= lock,design
 CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
 CI_STEPS          ?= signoff-port flow-port flow-top signoff-top layout-port equiv early-port \
@@ -131,9 +133,9 @@ ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb $(ECO_TREE)/applied.txt
 	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
 ci-design-base: $(FLOW_DIR)/eqi_top/2_pdn.odb
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --only lock,design -j $(THREADS) \
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --only $(CI_BASE_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/design-port,$(CI_DIR)/design-port.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only lock,design -j $(THREADS) \
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/design-top,$(CI_DIR)/design-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
 # The enable check of the partition, and its two mutant cases

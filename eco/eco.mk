@@ -231,3 +231,19 @@ $(ECO_TOP_SAME): $(ECO_TOP)/%: $(FLOW_DIR)/eqi_top/final.gds $(ECO_TOP)/final.de
 .PHONY: eco-top eco
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP_SAME)
 eco: eco-views eco-top
+
+# ---------------------------------------------------------------- picture of the change
+# The partition with its macros, every spare cell, the cells on the rerouted
+# nets and those nets, whole and in the window of the change
+ECO_PICTURE := $(ECO_PORT)/picture
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PORT)/final.gds eco/picture.py eco/picture.tcl
+	rm -rf $(ECO_PICTURE); mkdir -p $(ECO_PICTURE)
+	$(PYTHON) eco/picture.py --def $(ECO_PORT)/final.def --nets $(ECO_PORT)/reports/eco_nets.txt \
+	  --spares $(ECO_PORT)/reports/eco_spares.txt --out $(ECO_PICTURE)/eco.def --area $(ECO_PICTURE)/area.txt
+	env TECH_TCL=$(TECH_DIR)/tech.tcl FLOW_DEF=$(ECO_PICTURE)/eco.def FLOW_AREA=$(ECO_PICTURE)/area.txt \
+	  FLOW_IMAGE=$(ECO_PICTURE)/eco.png FLOW_IMAGE_ZOOM=$(ECO_PICTURE)/eco_window.png FLOW_IMAGE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit eco/picture.tcl > $(ECO_PICTURE)/image.log 2>&1 \
+	  || { tail -20 $(ECO_PICTURE)/image.log; exit 1; }
+	ls -la $(ECO_PICTURE)/*.png

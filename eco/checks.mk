@@ -8,7 +8,7 @@
 
 ECO_OWN    := $(OWN_DIR)/eco
 ECO_CHECKS := eco-cases-release eco-scan-shift eco-xcheck eco-flat-timing eco-hold-shift eco-layout-figures eco-slvt-share \
-              eco-correlation eco-ir-map eco-enables
+              eco-correlation eco-ir-map eco-enables eco-hold-loop
 ECO_TOP_ENV = $(subst FLOW_BLOCK_VIEWS=$(TOP_BLOCK_VIEWS)/eqi_port,FLOW_BLOCK_VIEWS=$(ECO_VIEWS)/eqi_port,$(eqi_top_ENV))
 
 .PHONY: eco-checks $(ECO_CHECKS)
@@ -105,3 +105,23 @@ eco-ir-map:
 # ---------------------------------------------------------------- enables of the patched partition
 eco-enables: $(ECO_TREE)/applied.txt
 	@$(MAKE) --no-print-directory enables ENABLES_TREE=$(ECO_TREE) ENABLES_DIR=$(ECO_OWN)/enables
+
+# ---------------------------------------------------------------- hold loop of the ECO script
+# This ECO needs no hold buffer, so the script's hold loop is run once more
+# with a hold margin that the new paths miss: it must take spare buffers in
+# front of the reader of the new signal until the estimate meets the margin.
+ECO_LOOP_MARGIN ?= 40
+
+eco-hold-loop: $(ECO_PORT)/cone.tcl
+	@rm -rf $(ECO_OWN)/hold_loop; mkdir -p $(ECO_OWN)/hold_loop; \
+	env $(eqi_port_ENV) FLOW_CORNERS="ss ff" FLOW_CLOCKS_BUILT=1 FLOW_INPUT=$(FLOW_DIR)/eqi_port/final.odb \
+	  FLOW_OUTPUT=$(ECO_OWN)/hold_loop/connect ECO_PATCH=$(ECO_PORT)/cone.tcl ECO_HELD_NETS=$(ECO_PORT)/held_nets.txt \
+	  ECO_PASSED_ISLANDS="" ECO_HOLD_MARGIN=$(ECO_LOOP_MARGIN) $(PNR) eco/eco_connect.tcl > $(ECO_OWN)/hold_loop/connect.log 2>&1 \
+	  || { tail -20 $(ECO_OWN)/hold_loop/connect.log; echo "FAIL hold loop: the script stopped"; exit 1; }; \
+	grep '^eco:' $(ECO_OWN)/hold_loop/connect.log; \
+	buffers=$$(awk '$$1 ~ /^hold_/' $(ECO_OWN)/hold_loop/reports/eco_spares.txt | wc -l); \
+	last=$$(sed -n 's/^eco: [0-9]* spare buffers on the new signal, estimated hold slack \([-0-9.]*\) ps$$/\1/p' \
+	  $(ECO_OWN)/hold_loop/connect.log | tail -1); \
+	if [ "$$buffers" -ge 1 ] && [ -n "$$last" ] && awk -v h="$$last" -v m=$(ECO_LOOP_MARGIN) 'BEGIN { exit !(h >= m) }'; then \
+	  echo "PASS hold loop: $$buffers spare buffers, estimated hold $$last ps against $(ECO_LOOP_MARGIN)"; \
+	else echo "FAIL hold loop: $$buffers spare buffers, estimated hold '$$last' ps against $(ECO_LOOP_MARGIN)"; exit 1; fi

@@ -9,6 +9,8 @@
 
 source [file join [file dirname [info script]] .. flow load.tcl]
 source $::env(ECO_PATCH)
+# A larger hold margin, for the check that the hold loop takes buffers
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set settings(eco_hold_margin) $::env(ECO_HOLD_MARGIN) }
 set reports [file join [file dirname $output] reports]
 file mkdir $reports
 set block [ord::get_db_block]

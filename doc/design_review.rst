@@ -356,3 +356,66 @@ J7    The hand-off constraints take the      moderate  None in release 2.0.1: se
 
 Rows J1 to J6 come from the review. Row J7 was found afterwards, in the
 hand-off files of run r12.
+
+8. Review of release 2.1
+========================
+
+The metal-only ECO of release 2.1 was reviewed apart from its writing, for
+about ten minutes, from the requirements, the change of the Interface
+Specification (revision 2.1, sections 3.3 and 4.7), the patches and the ECO
+scripts. Cases worked through:
+
+1. A flush event in the cycle of a migration's drain copy of the same class
+   queue. The flush is dropped at the registered dequeue valid of IN_P, so
+   it reaches no drain, depth or hold logic, and the drain copy goes on as
+   in release 2.0.1. No fault. Covered by the flush cases of the
+   ``core_reset`` run.
+2. A flush for a queue number of 8 + DQ or above. It is dropped before the
+   range check, so ``DEQ_DROPPED`` does not count it. No fault. The bench
+   sends queue 31, the highest that the 5-bit field carries, as 8 + DQ is 32
+   with DQ = 24 (Release 2.1 ECO, section 1).
+3. A flush in the first cycle after the core reset ends. The dequeue valid
+   register is held at zero by the synchronous reset and the flush term is
+   ahead of it, so the first event after reset is judged like any other. No
+   fault. Covered by the ``core_reset`` run.
+4. A used spare flip-flop in scan shift. The patch uses no flip-flop, so
+   every chain keeps its cells. No fault. Covered by the scan shift
+   simulation of the changed netlist (8 chains, 3,313 flops).
+5. Hold at FF on the new path from the top's input register. The top drives
+   the flush pin from its input register through buffers and one inverter,
+   and the patch adds the port buffer and the NOR2 inside the partition.
+   Timed at the top with the changed partition's views, the worst hold at FF
+   on that path was +91.8 ps. No fault. Covered by the top's ECO sign-off.
+6. A neighbour's wire moved by the router onto a held layer. The router sees
+   every net that is not changed as fixed metal, and only the changed nets'
+   routes are spliced back, so no other wire can move. The frozen check of
+   the partition holds V5 and M6 and counts the rerouted nets against the
+   bound of 7. No fault.
+
+The table below lists the faults shown.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix                                         Covered by
+====  =====================================  ========  ==========================================  ==========================================
+K1    The flush pin met the patch's NOR2     minor     The script takes the spare BUFx2 nearest    The partition's ECO sign-off (electrical
+      with no buffer, unlike every other               the flush pin as its port buffer (Release   check of port buffers), and the top's ECO
+      input port, and the top had not been             2.1 ECO, section 2.2); 7 nets are routed    sign-off on the changed views
+      timed with the changed views. The                again, and the bound is 7
+      first whole ECO sign-off of the
+      partition failed its port-buffer item
+K2    A hold buffer on the new signal        moderate  The script lifts ``dont_touch`` around      ``make eco-hold-loop``: with a hold margin
+      disconnects a pin of a spare that the            every pin move and sets it again            of 40 ps the script takes two spare
+      script had marked ``dont_touch``,                                                            buffers (estimated hold 27.2, 37.8 and
+      which stops the script. Latent: this                                                         58.3 ps) and ends
+      ECO needs no hold buffer
+K3    The held copy writes every other net   minor     Held wires of nets with a wider spacing     The round's gate on router markers: 0 on
+      with the LEF's spacing, so the clock             rule are grown by the extra spacing, and    the changed nets; a list that names the
+      trunks' double spacing was lost and a            only markers on the changed nets stop the   clock trunk ``clknet_0_core_clk`` fails
+      changed net could be routed at the               ECO                                         with 107. The sign-off's routing check
+      LEF's spacing beside a trunk. With                                                           holds nets with a non-default rule to the
+      the rule restored, the router left no                                                        LEF's spacing only, so it does not cover
+      marker on a changed net                                                                      this
+====  =====================================  ========  ==========================================  ==========================================
+
+Rows K1 to K3 come from the review and were fixed before the ECO's sign-off
+runs.

@@ -106,6 +106,17 @@ Specification, sections 3.4 and 4.6). The queue manager may write to a held
 queue but must not serve it until the bit falls. A held queue does not delay
 other queues.
 
+Release 2.1 takes the flush events of the queue manager's next revision. A
+dequeue event with bit 19 set is a flush event and acts on nothing
+(Interface Specification, sections 3.3 and 4.7), so the queue manager can
+report a flushed queue without moving a depth, a drain count or a hold bit.
+A queue manager that leaves bit 19 low sees release 2.1 behave cycle for
+cycle as release 2.0.1. Release 2.0.1 and earlier act on every dequeue event
+whatever bit 19 holds, so a queue manager that sets bit 19 must not be paired
+with them. The top's layout, the pins and the outlines are release 2.0.1's,
+and only the partition's GDS, netlist, SPEF and timing views change (Release
+2.1 ECO, section 4).
+
 4. Clocks and timing
 ====================
 

@@ -13,7 +13,9 @@ partition ``eqi_port`` and the top ``eqi_top``, are built and signed off with
 ``make signoff`` from that commit alone. Release 1.0 is the frozen base,
 release 1.1 changes the partition by an ECO on its routed database, release
 1.2 rebuilds the top level, release 2.0 is the same pipe at a
-``core_clk`` period of 1.000 ns, and release 2.0.1 closes its flat hold.
+``core_clk`` period of 1.000 ns, release 2.0.1 closes its flat hold, and
+release 2.1 makes the partition ignore flush events by a metal-only ECO of
+release 2.0.1.
 
 The releases are listed below with their design commits and the runs that
 signed them off. Releases 1.0 to 1.2 stay buildable from their own commits.
@@ -432,3 +434,45 @@ CI, quiet machine                39:14 (2,342 s of steps)        43:20 (2,594 s)
 
 The open items of release 2.0.1 are those of the README, section Open
 items, at the README commit of this release.
+
+
+6. Release 2.1
+==============
+
+6.1 Change
+----------
+
+Release 2.1 makes every port ignore the flush events of the queue manager's
+next revision: a dequeue event with bit 19 set acts on nothing (Interface
+Specification, revision 2.1, sections 3.3 and 4.7). It is a metal-only ECO
+of release 2.0.1 (Release 2.1 ECO). ``make signoff`` rebuilds release 2.0.1
+from its unchanged sources and scripts and signs it off, then applies the
+ECO to the routed partition and signs off both levels again with
+configurations whose frozen tables hold release 2.0.1's placement, clock
+tree, base layers and the held metal layers.
+
+The changes from release 2.0.1 are the following:
+
+- three patches in ``eco/patches`` (RTL, reference model, testbench) that
+  make applies to a copy of the sources; ``rtl/`` and ``tb/`` are unchanged
+- in the routed partition, a spare INVx1 and NOR2x1 of island ``spare_5``
+  gate the dequeue valid with the flush bit, and a spare BUFx2 of island
+  ``spare_2`` buffers the flush pin; 7 nets are routed again on M2 to M4,
+  with one via onto the flush pin's M5 shape
+- the top is unchanged: it already drives each partition's flush pin from
+  its input register; its GDS holds the changed partition
+- sign-off configurations ``eqi_port_eco`` and ``eqi_top_eco``, and CI runs
+  their bench, mutant and coverage checks in place of release 2.0.1's
+  (README, Building and testing)
+
+6.2 Commit and run
+------------------
+
+The release run of release 2.1 has not been made. The ECO's whole sign-off
+on the development build is run r13 (Run r13: release 2.1 ECO sign-off on
+the development build).
+
+6.3 Open items
+--------------
+
+The open items of release 2.1 are those of the README, section Open items.

@@ -6,11 +6,29 @@ heavy-hitter table, moves a flow that crosses a byte threshold from its class
 queue to one of 24 dedicated queues, and holds that queue at the queue manager
 until the flow's older descriptors have left, so the flow stays in order. It
 is built on the ASAP7 PDK as the top level `eqi_top` with eight hardened
-`eqi_port` partitions and 72 two-port SRAM macros, at 1 GHz (release 2.0.1).
+`eqi_port` partitions and 72 two-port SRAM macros, at 1 GHz (release 2.0.1,
+and release 2.1 in preparation).
 
 ![eqi_top of release 2.0.1 after routing, run r12](runs/r12/eqi_top_routed.png)
 
 ## Status
+
+Release 2.1 is in preparation and not yet released. It makes every port
+ignore the flush events of the queue manager's next revision (a dequeue
+event with bit 19 set acts on nothing; Interface Specification, revision
+2.1) by a metal-only ECO of release 2.0.1 on the spare cells of release 2.0
+(Release 2.1 ECO). In the partition a spare INVx1 and NOR2x1 gate the
+dequeue valid and a spare BUFx2 buffers the flush pin; 7 nets are routed
+again on M2 to M4, with one via onto the flush pin's M5 shape; no cell is
+added, removed, resized or moved. The top needs no change, as it already
+drives each partition's flush pin from its input register. On the
+development build (run r13, commit `1cc62a5` and the ECO layout that
+commit `00cfc60` rebuilds identically) both ECO configurations give SIGNOFF
+PASS (`eqi_port_eco`: 29 passed, `eqi_top_eco`: 30 passed), the project's
+scripts on the changed layouts pass (11 of 11 ECO checks), and `make handoff`
+passes. The release run (`make signoff` from a fresh clone, rebuilding and
+signing off release 2.0.1 as well) has not been made, so release 2.1 is not
+signed off.
 
 Release 2.0.1 is the current release. It is release 2.0, the 1 GHz speed
 grade, with the flat hold miss of the pipe closed at its cause: the flat
@@ -31,10 +49,15 @@ parent held no locked files, and passed when run afterwards on the same
 clone. So release 2.0.1 is signed off at both levels, with the correlation
 passing only after a script fix.
 
-The table gives the targets of release 2.0.1 against the figures of run r12.
+The table gives the targets of release 2.0.1 against the figures of run r12,
+and release 2.1's ECO on the development build (run r13).
 
-| Target | Specification or bound | Release 2.0.1 | Run |
+| Target | Specification or bound | Figure | Run |
 |---|---|---|---|
+| Release 2.1: flush events | act on nothing (Interface Specification, section 4.7) | 12 of 12 bench runs pass on the patched RTL; the flush cases fail on release 2.0.1's RTL (325 errors) | r13 |
+| Release 2.1: ECO sign-off | SIGNOFF PASS of both ECO configurations | PASS (`eqi_port_eco`, `eqi_top_eco`), development build; release run not made | r13 |
+| Release 2.1: frozen layout | no cell added, removed, resized or moved; M5 and M6 of the partition and every layer of the top unchanged | 0 cells changed; 7 nets rerouted (bound 7); V5, M6 and every top layer held; M5 and V4 changed by one via onto the flush pin (aim missed) | r13 |
+| Release 2.1: new paths | setup at SS, hold at SS and FF with the routed margins (10 and 8 ps) | +11.7 ps setup at SS, +108.0 and +45.2 ps hold (router's extraction); sign-off +21.8 ps setup, the partition's worst | r13 |
 | Sign-off verdict | SIGNOFF PASS | PASS (partition, top) | r12 |
 | `core_clk` period | at most 1.000 ns (specification 1.176 ns) | 1.000 ns at both levels | r12 |
 | Setup at SS, 5% OCV | WNS >= 0 | +25.2 ps (partition), +50.9 ps (top), +38.1 ps flat | r12 |
@@ -68,6 +91,7 @@ Each release is listed below with the commits and the run behind its figures.
 | 1.2 | 16f6cf7 | 28e16e8 | r08 | the top's hold cells removed by cause, partition of release 1.1 |
 | 2.0 | 10fc86d | 7163fb5 | r10 | 1 GHz speed grade, release 1.1's function in the sources, spare cells |
 | 2.0.1 | e39d0b1 | 268080e | r12 | flat hold closed by one reference for the port budgets, top's hold margin 8 ps, CI 43 to 39 min |
+| 2.1 | not released | - | r13 (development build) | flush events ignored, by a metal-only ECO of release 2.0.1's partition on spare cells; release run not made |
 
 The full tables of every release are in [Releases](doc/releases.rst), and
 each release builds with `make signoff` from its own design commit. Releases
@@ -76,6 +100,13 @@ testbench in the sign-off's lock check, where three testbench files differ,
 so their runs r06 to r08 stand as their records.
 
 ## Open items
+
+- Release 2.1 is not signed off: its release run (`make signoff` from a fresh clone, all four configurations and every project script on one build, then `make handoff`) has not been made. Its figures come from the development build (run r13).
+- Release 2.1's ECO misses the aim of an unchanged M5 in the partition by one via: the flush pin is an M5 shape, and the only way onto it is a V4 whose M5 enclosure lies inside the pin. M5 and V4 are therefore not in the frozen table (Release 2.1 ECO, section 3).
+- Release 2.1's new path into `deq_valid` is the partition's worst setup path: +21.8 ps at sign-off, and 1.7 ps above the routed margin of 10 ps on the router's extraction (+11.7 ps), because its route runs round a memory to island `spare_5` and back.
+- The flush case for a queue number of 8 + DQ or above sends queue 31, since the 5-bit field cannot carry 32 with DQ = 24; the flush cases check idle time and least-recently-used order only through the depth and register reads that the bench makes.
+- The sign-off's routing check holds nets with a non-default rule to the LEF's spacing, so the clock trunks' double spacing beside the ECO's nets is covered only by the ECO script's own router markers (review K3).
+- GDS files carry their time of writing, so their hashes differ between builds of the same layout; builds are compared by their DEFs.
 
 - The top's hold at FF keeps +3.8 ps at sign-off and in the flat timing. It rests on the routed repair's margin of 8 ps against a largest shift of 7.1 ps to sign-off, measured twice (Design Plan, section 6.1).
 - The clock-tree and global-route stages choose the port budgets' reference register before their wire estimate, so their port-path slacks differ from sign-off's choice; the stages that extract, and the correlation, read the constraints again after the wires.
@@ -101,16 +132,23 @@ CI runs `.ci/run`, which checks the packages and then calls the test command
     make check
 
 It runs the sign-off's lock, design, bench, mutant and coverage checks of
-both levels, the layout flow through placement (the top is placed on views
-of the placed partition, so the top's sign-off checks need no routed
-partition), the equivalence check of the partition, the early
-sign-off, the floorplan checks, the enable check and the self-test cases of
-the project's own checks. Independent steps run side by side on `CI_CORES`
+both levels' release 2.1 configurations (`eqi_port_eco`, `eqi_top_eco`),
+the lock and design checks of release 2.0.1's configurations, the layout
+flow through placement (the top is placed on views of the placed partition,
+so the top's sign-off checks need no routed partition), the equivalence
+check of the partition and of the patched synthesis against the patched
+RTL, the early sign-off, the floorplan checks, the enable check and the
+self-test cases of the project's own checks. CI runs the bench, mutant and
+coverage checks of the release 2.1 configurations in place of release
+2.0.1's, because release 2.1 is the design that ships and each of those
+checks builds the whole pipe's testbench with the simulator, which sets
+CI's length; running both would add four such builds. Independent steps run side by side on `CI_CORES`
 cores. The other targets are these:
 
 - `make layout` builds both levels to GDS (`build/flow/LEVEL/final.gds`).
-- `make signoff` builds everything from a clean checkout and runs the whole sign-off of both levels, then the project's own scripts.
-- `make handoff` writes the hand-off views of both levels to `build/handoff` and checks them.
+- `make signoff` builds everything from a clean checkout and runs the whole sign-off of both levels for release 2.0.1 and for the release 2.1 ECO, one configuration at a time, then the project's own scripts on both.
+- `make handoff` writes the hand-off views of both levels to `build/handoff` and checks them (release 2.1's changed design; `HANDOFF_LAYOUT=build/flow` gives release 2.0.1's).
+- `make eco` applies the release 2.1 ECO to the routed release 2.0.1 database (`build/eco`), `make eco-checks` runs the project's scripts on the changed layouts, and `make eco-picture` draws the change.
 - `make hold-cells` counts each level's hold cells by stage and class of end.
 - `make hold-shift` compares each level's routed-repair hold slack with sign-off's, end by end, against the repair's margin.
 - `make path-classes` sorts a level's 1,000 worst setup ends at SS by cause (`PATHS_LEVEL`, `PATHS_STAGE` placed or routed, `PATHS_DB`) and writes the table to `build/own/paths`.
@@ -132,7 +170,7 @@ every result and is rebuilt from committed files.
 - [Integration Notes](doc/integration.rst): placing the pipe in the chip
 - [Design Review](doc/design_review.rst): review findings and what covers them
 - [Layout Flow](doc/flow.rst): technology set-up, cell lists, wire table, stage margins and stages
-- [Release 1.1 ECO](doc/eco.rst): the ECO's method, bounds and result
+- [Release 2.1 ECO](doc/eco.rst): the metal-only ECO's method, spares, nets, layers and timing
 - [Wire Estimate Correlation](doc/correlation.rst): the global-route estimate against extraction
 - [Hand-off Views](doc/handoff.rst): each view with its run and check
 - [Releases](doc/releases.rst): the full tables, open items and runs of every release

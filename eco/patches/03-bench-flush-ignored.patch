@@ -1,21 +1,3 @@
---- a/tb/eqi_tb_pkg.sv
-+++ b/tb/eqi_tb_pkg.sv
-@@ -153,6 +153,7 @@
-     bit                  auto_deq;
-     int unsigned         deq_rate;
-     bit [QUEUES-1:0]     paused;
-+    int unsigned         flush_rate;
- 
-     // trace
-     int unsigned     serial;
-@@ -167,6 +168,7 @@
-       auto_deq     = 0;
-       deq_rate     = 1024;
-       paused       = '0;
-+      flush_rate   = 0;
-       serial       = 0;
-     endfunction
- 
 --- a/tb/eqi_tb.sv
 +++ b/tb/eqi_tb.sv
 @@ -172,7 +172,9 @@
@@ -108,25 +90,27 @@
    // Last cycle with a scheduled descriptor or dequeue of the port, or -1.
    function automatic longint last_scheduled(int p);
      longint last;
+--- a/tb/eqi_tb_pkg.sv
++++ b/tb/eqi_tb_pkg.sv
+@@ -153,6 +153,7 @@
+     bit                  auto_deq;
+     int unsigned         deq_rate;
+     bit [QUEUES-1:0]     paused;
++    int unsigned         flush_rate;
+ 
+     // trace
+     int unsigned     serial;
+@@ -167,6 +168,7 @@
+       auto_deq     = 0;
+       deq_rate     = 1024;
+       paused       = '0;
++      flush_rate   = 0;
+       serial       = 0;
+     endfunction
+ 
 --- a/tb/eqi_tests.svh
 +++ b/tb/eqi_tests.svh
-@@ -11,6 +11,7 @@
-   localparam int SUITE_RECLAIM   = 1;
-   localparam int SUITE_LRU       = 2;
-   localparam int SUITE_POOL      = 3;
-+  localparam int SUITE_FLUSH     = 4;
- 
-   int done_count = 0;
- 
-@@ -28,6 +29,7 @@
-             SUITE_MIGRATION: migration_suite(port);
-             SUITE_RECLAIM:   reclaim_suite(port, step);
-             SUITE_POOL:      pool_suite(port);
-+            SUITE_FLUSH:     flush_suite(port);
-             default:         lru_suite(port);
-           endcase
-           done_count++;
-@@ -1464,6 +1466,182 @@
+@@ -1464,6 +1464,195 @@
      for (int p = 0; p < PORTS; p++) begin
        port_registers(p);
      end
@@ -183,7 +167,20 @@
 +      reg_check(p, REG_DROPPED);
 +    end
 +
-+    run_on_all_ports(SUITE_FLUSH);
++    // The flush cases of every port run side by side, as the suites of
++    // run_on_all_ports do, from this one place: a suite in that task's case
++    // would be copied into every call of it when the simulator inlines it.
++    done_count = 0;
++    for (int p = 0; p < PORTS; p++) begin
++      automatic int port = p;
++      fork
++        begin
++          flush_suite(port);
++          done_count++;
++        end
++      join_none
++    end
++    wait (done_count == PORTS);
 +
 +    for (int p = 0; p < PORTS; p++) begin
 +      stim[p].gen_on     = 0;

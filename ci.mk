@@ -37,17 +37,6 @@ ci.threads.selftest-sources := $(CI_CORES_SOURCES)
 
 ci_threads = $(or $(ci.threads.$(1)),$(CI_CORES_LAYOUT))
 
-# Priority: the top's sign-off sets CI's length, as its bench model's one
-# long C++ file compiles last, while the other steps end hundreds of seconds
-# earlier. Every other step runs at a lower priority (nice 10), so that the
-# top's compiles and runs take a core first when the builds of both
-# sign-offs and the layout lane overlap. The top's chain is its flow steps
-# and its sign-off.
-ci.nice.flow-port   := 0
-ci.nice.flow-top    := 0
-ci.nice.signoff-top := 0
-ci_nice = $(or $(ci.nice.$(1)),10)
-
 ifndef CI_START
 CI_START := $(shell date +%s)
 endif
@@ -98,7 +87,7 @@ limit=$$(( $(CI_TIME_LIMIT) - at < $(CI_STEP_LIMIT) ? $(CI_TIME_LIMIT) - at : $(
 cores=$(call ci_threads,$(1)); \
 log=$(CI_STEP_DIR)/$(1).log; status=1; \
 if [ $$limit -gt 0 ]; then \
-  MAKEFLAGS="$(ci_flags)" timeout $$limit nice -n $(call ci_nice,$(1)) $(MAKE) --no-print-directory -j1 ci-$(1) PORT_VIEW_STAGE=placed \
+  MAKEFLAGS="$(ci_flags)" timeout $$limit $(MAKE) --no-print-directory -j1 ci-$(1) PORT_VIEW_STAGE=placed \
     THREADS=$(call ci_threads,$(1)) SCAN_JOBS=$(call ci_threads,$(1)) $(call ci_held,$(1)) > $$log 2>&1; \
   status=$$?; \
   [ $$status -ne 124 ] || echo "ci: stopped after $$limit s" >> $$log; \

@@ -57,6 +57,7 @@ and release 2.1's ECO on the development build (run r13).
 | Release 2.1: flush events | act on nothing (Interface Specification, section 4.7) | 12 of 12 bench runs pass on the patched RTL; the flush cases fail on release 2.0.1's RTL (325 errors) | r13 |
 | Release 2.1: ECO sign-off | SIGNOFF PASS of both ECO configurations | PASS (`eqi_port_eco`, `eqi_top_eco`), development build; release run not made | r13 |
 | Release 2.1: frozen layout | no cell added, removed, resized or moved; M5 and M6 of the partition and every layer of the top unchanged | 0 cells changed; 7 nets rerouted (bound 7); V5, M6 and every top layer held; M5 and V4 changed by one via onto the flush pin (aim missed) | r13 |
+| Release 2.1: CI | not longer than release 2.0.1's 39:14 on this machine | **41:13, missed by 1 min 59 s** (all steps pass) | r13 |
 | Release 2.1: new paths | setup at SS, hold at SS and FF with the routed margins (10 and 8 ps) | +11.7 ps setup at SS, +108.0 and +45.2 ps hold (router's extraction); sign-off +21.8 ps setup, the partition's worst | r13 |
 | Sign-off verdict | SIGNOFF PASS | PASS (partition, top) | r12 |
 | `core_clk` period | at most 1.000 ns (specification 1.176 ns) | 1.000 ns at both levels | r12 |
@@ -106,6 +107,7 @@ so their runs r06 to r08 stand as their records.
 - Release 2.1's new path into `deq_valid` is the partition's worst setup path: +21.8 ps at sign-off, and 1.7 ps above the routed margin of 10 ps on the router's extraction (+11.7 ps), because its route runs round a memory to island `spare_5` and back.
 - The flush case for a queue number of 8 + DQ or above sends queue 31, since the 5-bit field cannot carry 32 with DQ = 24; the flush cases check idle time and least-recently-used order only through the depth and register reads that the bench makes.
 - The sign-off's routing check holds nets with a non-default rule to the LEF's spacing, so the clock trunks' double spacing beside the ECO's nets is covered only by the ECO script's own router markers (review K3).
+- Release 2.1's CI takes 41:13 on this machine with nothing else running (commit e6634fe), against release 2.0.1's 39:14, so the requirement that CI not get longer is missed by 1 min 59 s. The release 2.1 bench patch first made every simulator conversion 137 to 194 s longer, by adding its flush cases to a task that is inlined at twelve calls; that is fixed. The rest is the top's bench model's one long C++ file (the main test coroutine, 3% larger with the flush test), which compiles last; what would shorten it lies inside the locked testbench (Run r13, section 5).
 - GDS files carry their time of writing, so their hashes differ between builds of the same layout; builds are compared by their DEFs.
 
 - The top's hold at FF keeps +3.8 ps at sign-off and in the flat timing. It rests on the routed repair's margin of 8 ps against a largest shift of 7.1 ps to sign-off, measured twice (Design Plan, section 6.1).

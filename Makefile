@@ -22,8 +22,6 @@ include scripts/own_checks.mk
 include tools/xcheck.mk
 include flow/tech/fit.mk
 include scripts/enables.mk
-include eco/eco.mk
-include eco/checks.mk
 
 # The bench runs at the speed grade's period, with release 1.1's threshold
 # runs beside the others.
@@ -87,13 +85,11 @@ floorplan_check = $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.p
 
 CI_CORES          ?= 15
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
-# Held in a variable, since a comma in a call's argument would split it
-CI_BASE_CHECKS ?= lock,design
 CI_STEP_LIMIT     ?= 3600
 CI_TIME_LIMIT     ?= 10200
 CI_STEPS          ?= signoff-port flow-port flow-top signoff-top layout-port equiv early-port \
                      layout-top early-top floorplan-port floorplan-top selftest-sources selftest-layout \
-                     enables design-base equiv-eco
+                     enables
 
 include ci.mk
 
@@ -116,27 +112,16 @@ check:
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------- sign-off, sources only
-# The design that ships is release 2.1, so the bench, mutant and coverage
-# checks run on the ECO configurations, whose sources are release 2.0.1's
-# with the patches of eco/patches. Release 2.0.1's configurations keep their
-# lock and design checks (ci-design-base). Running the bench checks of both
-# would double the simulator builds, which set CI's length.
-.PHONY: ci-signoff-port ci-signoff-top ci-design-base
-ci-signoff-port: $(ECO_TREE)/applied.txt
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_port_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
+.PHONY: ci-signoff-port ci-signoff-top
+ci-signoff-port:
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-port,$(CI_DIR)/signoff-port.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
 # The top's configuration reads the bump points that its power grid stage
 # writes.
-ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb $(ECO_TREE)/applied.txt
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_top_eco.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
+ci-signoff-top: $(FLOW_DIR)/eqi_top/2_pdn.odb
+	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) \
 	  --out $(CI_DIR)/signoff-top,$(CI_DIR)/signoff-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
-
-ci-design-base: $(FLOW_DIR)/eqi_top/2_pdn.odb
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_port.toml --only $(CI_BASE_CHECKS) -j $(THREADS) \
-	  --out $(CI_DIR)/design-port,$(CI_DIR)/design-port.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
-	@$(call verdict,$(SIGNOFF) run signoff/eqi_top.toml --only $(CI_BASE_CHECKS) -j $(THREADS) \
-	  --out $(CI_DIR)/design-top,$(CI_DIR)/design-top.log,"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*)
 
 # The enable check of the partition, and its two mutant cases
 .PHONY: ci-enables
@@ -158,10 +143,6 @@ ci-layout-top: eqi_top-gpl
 	@$(call layout_checks,eqi_top)
 
 ci-equiv: equiv
-
-# The patched partition's synthesis against the patched RTL
-.PHONY: ci-equiv-eco
-ci-equiv-eco: eco-equiv
 
 # ---------------------------------------------------------------- early sign-off of each placed level
 EARLY_PORT ?= $(FLOW_DIR)/eqi_port/5_dpl.def
@@ -215,16 +196,14 @@ ci-selftest-layout:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Both levels of release 2.0.1 to GDS and the release 2.1 ECO on them, whole
-# runs of all four configurations, one at a time, then the project's own
-# scripts on release 2.0.1 and on release 2.1. Only SIGNOFF PASS counts for a
-# configuration.
+# Both levels to GDS, whole runs of both configurations, one at a time, then
+# the project's own scripts. Only SIGNOFF PASS counts for a configuration.
 
-SIGNOFF_ITEMS := eqi_port eqi_top eqi_port_eco eqi_top_eco floorplan-port floorplan-top scan-shift-port scan-shift-top xcheck \
+SIGNOFF_ITEMS := eqi_port eqi_top floorplan-port floorplan-top scan-shift-port scan-shift-top xcheck \
                  flat-timing layout-figures hold-cells hold-shift slvt-share correlation stage-gates selftest-routed \
-                 ir-map enables enables-selftest $(ECO_CHECKS)
+                 ir-map enables enables-selftest
 
-signoff: layout eqi_port-abstract eco
+signoff: layout eqi_port-abstract
 	@passed=0; failed=0; \
 	for item in $(SIGNOFF_ITEMS); do \
 	  if $(MAKE) --no-print-directory -j1 signoff-$$item; then passed=$$((passed + 1)); \
@@ -234,7 +213,7 @@ signoff: layout eqi_port-abstract eco
 	[ $$failed -eq 0 ]
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_ITEMS))
-signoff-eqi_port signoff-eqi_top signoff-eqi_port_eco signoff-eqi_top_eco: signoff-%:
+signoff-eqi_port signoff-eqi_top: signoff-%:
 	@$(call verdict,$(SIGNOFF) run signoff/$*.toml -j $(THREADS),$(BUILD)/signoff/$*.log,"SIGNOFF PASS"*)
 
 signoff-floorplan-port: ci-floorplan-port
@@ -242,7 +221,7 @@ signoff-floorplan-top: ci-floorplan-top
 
 # The project's own scripts, on the routed levels and sign-off's results
 $(addprefix signoff-,scan-shift-port scan-shift-top xcheck flat-timing layout-figures hold-cells hold-shift slvt-share correlation \
-  stage-gates ir-map enables enables-selftest $(ECO_CHECKS)): signoff-%: %
+  stage-gates ir-map enables enables-selftest): signoff-%: %
 
 # The self-test cases that need both levels signed off
 signoff-selftest-routed: check-selftest-routed

@@ -55,8 +55,6 @@ ci.after.early-top       := layout-top
 ci.after.floorplan-port  := early-top
 ci.after.floorplan-top   := floorplan-port
 ci.after.selftest-layout := floorplan-top
-ci.after.design-base     := selftest-layout
-ci.after.equiv-eco       := design-base
 
 ci_before = $(foreach step,$(ci.after.$(1)),$(if $(filter $(step),$(CI_STEPS)),$(step),$(call ci_before,$(step))))
 

@@ -3,11 +3,8 @@
 # Hand-off views of both levels and their checks
 # ============================================================================
 
-# The views are those of the design that ships, release 2.1: the ECO'd
-# partition, and the top's release 2.0.1 layout with that partition in its
-# GDS. HANDOFF_LAYOUT=$(FLOW_DIR) gives release 2.0.1's.
 HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_LAYOUT  ?= $(ECO_DIR)
+HANDOFF_LAYOUT  ?= $(FLOW_DIR)
 HANDOFF_PORT_LAYOUT ?= $(HANDOFF_LAYOUT)/eqi_port
 HANDOFF_TOP_LAYOUT  ?= $(HANDOFF_LAYOUT)/eqi_top
 HANDOFF_CHECKS  ?= $(HANDOFF_DIR)/checks
@@ -19,7 +16,7 @@ HANDOFF_TOP  := $(HANDOFF_DIR)/eqi_top
 
 .PHONY: handoff handoff-views handoff-check
 
-handoff: layout eqi_port-abstract eco
+handoff: layout eqi_port-abstract
 	@$(MAKE) --no-print-directory -j1 handoff-views handoff-check
 
 # ============================================================================

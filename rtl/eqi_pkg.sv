@@ -33,6 +33,7 @@ package eqi_pkg;
   localparam int DEQ_W             = 20;
   localparam int DEQ_QUEUE_LSB     = 0;
   localparam int DEQ_LEN_LSB       = 5;
+  localparam int DEQ_FLUSH         = 19;
 
   // ---------------------------------------------------------------- table
   localparam int SETS              = 256;

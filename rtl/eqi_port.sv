@@ -48,7 +48,7 @@ module eqi_port
       deq_valid <= 1'b0;
     end else begin
       in_valid  <= desc_in_valid;
-      deq_valid <= deq_in_valid;
+      deq_valid <= deq_in_valid & ~deq_in_data[DEQ_FLUSH];
     end
   end
 

@@ -27,7 +27,9 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register file has only a typical view, so its own delays carry 10%.
+# The kit's register file has a typical timing view only. Its own delays
+# carry 10% at every corner in place of the missing corner views; the 10%
+# is not a bound on what those views would give.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 

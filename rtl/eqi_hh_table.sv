@@ -39,6 +39,7 @@ module eqi_hh_table
   input  logic [WAYS-1:0]     way_busy,
   input  logic                can_alloc,
 
+  output logic                migrate_on,
   output logic                dec_migrate,
   output logic                dec_evict,
   output logic [WAYS-1:0]     dec_match,
@@ -268,6 +269,7 @@ module eqi_hh_table
     rdq_way_match   <= merge_match;
     rdq_gap         <= threshold_gap[COUNT_W-1:0];
     rdq_len_reaches <= len_reaches;
+    migrate_on      <= |threshold;
     rdq_same_set    <= rdq_valid & (rdq_set == rd_set);
     rdq_same_flow   <= (rdq_sig == rd_sig) & (rdq_class == rd_class);
     rdq_fresh       <= ~rd_seen | epoch_tick;

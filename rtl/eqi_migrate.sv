@@ -94,8 +94,10 @@ module eqi_migrate
     end
   end
 
-  // A threshold of zero turns migration off. The term joins the pool's
-  // flags, which come from registers, so the UPD decision gains no gate.
+  // A threshold of zero turns migration off. The flag is registered with
+  // the threshold test of the descriptor in UPD, so that both come from one
+  // THRESHOLD value, and it joins the pool's flags, so the UPD decision
+  // gains no gate.
   assign can_alloc = |pool & ~upd_migrate & migrate_on;
   assign granted   = first_free & {DQ{dec_migrate}};
   assign taken     = reclaim_queue & {DQ{reclaim_take}};

@@ -214,6 +214,7 @@ module eqi_port
     .way_owned       (way_owned),
     .way_busy        (way_busy),
     .can_alloc       (can_alloc),
+    .migrate_on      (migrate_on),
     .dec_migrate     (dec_migrate),
     .dec_evict       (dec_evict),
     .dec_match       (dec_match),
@@ -256,8 +257,6 @@ module eqi_port
     .egress          (egress),
     .send            (send)
   );
-
-  assign migrate_on = |threshold;
 
   eqi_migrate u_migrate (
     .core_clk        (core_clk),

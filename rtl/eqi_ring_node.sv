@@ -149,34 +149,25 @@ module eqi_ring_node
   end
 
   // ---------------------------------------------------------------- read data
+  // The selects are exclusive, so the sources are ANDed with their selects
+  // and ORed, not taken in turn: the address arrives late in the cycle.
+  logic [RING_DATA_W-1:0]  depth_data;
   logic [RING_DATA_W-1:0]  read_data;
 
   always_comb begin
-    read_data = '0;
-    if (is_threshold) begin
-      read_data = RING_DATA_W'(threshold);
-    end
-    if (is_idle) begin
-      read_data = RING_DATA_W'(idle_cycles);
-    end
-    if (is_dropped) begin
-      read_data = dropped_count;
-    end
-    if (is_untracked) begin
-      read_data = untracked_count;
-    end
-    if (is_pool) begin
-      read_data = RING_DATA_W'(pool_free);
-    end
-    if (is_hold) begin
-      read_data = RING_DATA_W'(hold);
-    end
+    depth_data = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      if (is_depth && (depth_index == 5'(q))) begin
-        read_data = RING_DATA_W'(depth[q]);
-      end
+      depth_data = depth_data | (RING_DATA_W'(depth[q]) & {RING_DATA_W{depth_index == 5'(q)}});
     end
   end
+
+  assign read_data = ({RING_DATA_W{is_threshold}} & RING_DATA_W'(threshold))
+                   | ({RING_DATA_W{is_idle}} & RING_DATA_W'(idle_cycles))
+                   | ({RING_DATA_W{is_dropped}} & dropped_count)
+                   | ({RING_DATA_W{is_untracked}} & untracked_count)
+                   | ({RING_DATA_W{is_pool}} & RING_DATA_W'(pool_free))
+                   | ({RING_DATA_W{is_hold}} & RING_DATA_W'(hold))
+                   | ({RING_DATA_W{is_depth}} & depth_data);
 
   // ---------------------------------------------------------------- forward
   ring_msg_t               forward;

@@ -44,6 +44,11 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The synthesis gate wants an estimated slack of zero or more, and an aim of
+# the whole period lands within a picosecond or two of zero either way, so
+# 1% of the period is kept in hand.
+set_layout_estimate -figures {aim 0.99}
+
 # The stages guide the equivalence check and leave the netlist as it is.
 synthesize -effort high -stages $out/stages
 

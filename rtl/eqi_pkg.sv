@@ -55,7 +55,7 @@ package eqi_pkg;
   localparam int ENTRY_QPTR_LSB    = 57;
 
   // ---------------------------------------------------------------- counters
-  localparam int DEPTH_W           = 32;
+  localparam int DEPTH_W           = 21;
   localparam int IDLE_W            = 16;
   localparam int STAT_W            = 32;
 

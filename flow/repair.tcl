@@ -17,8 +17,10 @@ buffer_ports -inputs -outputs
 repair_electrical
 
 # The port buffers and the repairs cost the paths that placement had met.
+# The repair aims at the placement gate's margin, since its sizing gives
+# slack back for area down to the margin that it is given.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $settings(margin,place)
 
 # New cells join the supplies.
 global_connect

@@ -34,7 +34,9 @@ set settings(early_registers)  {g_port*.u_in_regs.*}
 set settings(early_chains)     {64 65}
 
 # ---------------------------------------------------------------- clock tree
-set settings(cts_max_skew)        40
+# A skew bound of 40 ps let the early input-port registers spread over 60 ps
+# across the ports, 56.8 ps from the port registers' mean at sign-off.
+set settings(cts_max_skew)        25
 set settings(cts_cluster_size)    24
 set settings(cts_ndr)             root_only
 # The tree runs from the west edge to the far partitions: strong buffers

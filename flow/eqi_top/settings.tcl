@@ -35,8 +35,10 @@ set settings(early_chains)     {64 65}
 
 # ---------------------------------------------------------------- clock tree
 # A skew bound of 40 ps let the early input-port registers spread over 60 ps
-# across the ports, 56.8 ps from the port registers' mean at sign-off.
-set settings(cts_max_skew)        25
+# across the ports, 56.8 ps from the port registers' mean at sign-off. At
+# 25 ps the latency rose by 30 ps, sign-off's hold at FF fell 0.1 ps short,
+# and a routed margin of 12 ps to cover it took 1,597 hold cells.
+set settings(cts_max_skew)        35
 set settings(cts_cluster_size)    24
 set settings(cts_ndr)             root_only
 # The tree runs from the west edge to the far partitions: strong buffers

@@ -419,3 +419,67 @@ K3    The held copy writes every other net   minor     Held wires of nets with a
 
 Rows K1 to K3 come from the review and were fixed before the ECO's sign-off
 runs.
+
+9. Review of release 2.2
+========================
+
+Release 2.2 changes the partition's RTL: the migration flag is registered
+with the threshold test at RDQ, and the depth and drain counters are wider.
+The change was reviewed apart from its writing, from the requirements, the
+Design Plan and the change of the Interface Specification, with the figures
+of the partition's development build. Cases worked through with no fault:
+
+1. ``THRESHOLD`` written from zero to a non-zero value, back to zero and
+   between two non-zero values, with a descriptor in RD, RDQ and UPD at the
+   edge at which the write lands. The migration flag, the threshold gap and
+   the length flag load at one edge under one clock gate, so a descriptor
+   takes one value. Covered by the case added to ``test=threshold_edge``.
+2. A write during a core reset and in the first cycle after it. The
+   register's gate holds ``THRESHOLD`` at its reset value, and the flag,
+   which has no reset, is loaded by the first descriptor before that
+   descriptor reaches UPD.
+3. An allocation refused by the one-every-two-cycles rule while the write
+   lands. The flag is taken per descriptor, and a refused flow migrates at
+   its next descriptor once migration is on.
+4. A depth counter at zero and at its maximum with a send and a dequeue in
+   one cycle, a drain copy with a dequeue in the same cycle, and a flush
+   event beside each. Every outcome is that of section 4.6 and 4.7 of the
+   Interface Specification.
+5. The reworded rules of the Interface Specification (idle time, reclaim
+   decision, ``RECLAIMS`` on an eviction and reclaim of one queue, the
+   statistics' timing, the read's sampling, and ``mgmt_in_ready`` in a core
+   reset), checked against the RTL.
+6. The ring's read data as an AND-OR of exclusive selects, which equals the
+   chain of ifs that it replaces.
+7. Latency: no stage is added, so it stays at 7 cycles.
+
+The table below lists the faults shown.
+
+====  =====================================  ========  ==========================================  ==========================================
+Ref   Failing case                           Severity  Fix                                         Covered by
+====  =====================================  ========  ==========================================  ==========================================
+L1    With 32-bit counters the partition's   serious   The counters are 21 bits wide, the widest   The floorplan check of CI: 54.7% at the
+      cells took 60.7% of its frozen core              that the outline holds (22 bits gave        start of placement
+      with the macros at the start of                  55.2%), and the Interface Specification,
+      placement, against 53% and the                   section 4.5, gives the deepest queue
+      floorplan check's 2% either way                  (2,097,151 descriptors)
+L2    The global-route gate's margin of 5    moderate  None needed if sign-off reads at least      The stage-gate script of the release run
+      ps could fall below that stage's                 the global-route slack less 5 ps
+      shift to sign-off
+L3    No bench case failed on release 2.1's  moderate  A case for each fault, on every port in     ``test=threshold_edge`` and
+      RTL for either fault: no case wrote              mid-traffic: a write from zero with a new   ``test=epoch`` fail on release 2.1's RTL
+      ``THRESHOLD`` from zero with traffic             flow in every cycle, and a class queue of
+      through the window, and none grew a              65,545 descriptors with a flow migrating
+      queue past 65,535                                from it
+L4    The deepest queue was stated as the    minor     Section 4.5 states the bound as the port    None: the counters' maximum cannot be
+      queue manager's occupancy, while the             counts the queue, descriptors on their way  reached in simulation (2^21 cycles a
+      counter also holds descriptors on                included                                    queue) and the bench does not reach into
+      their way; a queue at the bound then                                                         the design
+      lost one count
+L5    The Design Plan and the revision row   minor     The plan's pipeline table, sizes and RTL    None (text)
+      of the Interface Specification did               freeze section and the revision row are
+      not state the change                             updated
+====  =====================================  ========  ==========================================  ==========================================
+
+Rows L1 to L5 come from the review. L1 was found on the development build
+with 32-bit counters and fixed before the release run.

@@ -16,6 +16,12 @@ tree of both levels are release 2.0.1's, and the partition's logic change is
 built from spare cells that release 2.0 placed for this purpose, with wires
 on M1 to M4 and one via onto the flush pin.
 
+Release 2.2 has this function in its sources and is laid out anew, so the
+ECO's scripts, patches and configurations (``eco/``, ``signoff/eqi_port_eco.toml``
+and ``signoff/eqi_top_eco.toml``) are outside ``make signoff``, ``make
+handoff`` and CI. They run at commit ad700c6, where ``make eco`` and ``make
+eco-checks`` build and check the change on release 2.0.1's layouts.
+
 1. Change
 =========
 

@@ -97,7 +97,8 @@ Each port takes at most one descriptor and one dequeue event in every cycle
 and sends at most one descriptor, with no back-pressure in either direction
 (Interface Specification, section 2.1). The queue manager writes every
 descriptor to the queue named by its egress field, dedicated queues included,
-and sends one dequeue event for every descriptor that it takes from a queue.
+and sends one dequeue event for every descriptor that it takes from a queue,
+a flush included (Interface Specification, section 3.3).
 
 ``hold_mask[d]`` of a port rises in the same cycle as the first descriptor
 for dedicated queue d leaves the block, and falls after the last older
@@ -106,16 +107,17 @@ Specification, sections 3.4 and 4.6). The queue manager may write to a held
 queue but must not serve it until the bit falls. A held queue does not delay
 other queues.
 
-Release 2.1 takes the flush events of the queue manager's next revision. A
-dequeue event with bit 19 set is a flush event and acts on nothing
+A dequeue event with bit 19 set is a flush event and acts on nothing
 (Interface Specification, sections 3.3 and 4.7), so the queue manager can
 report a flushed queue without moving a depth, a drain count or a hold bit.
-A queue manager that leaves bit 19 low sees release 2.1 behave cycle for
-cycle as release 2.0.1. Release 2.0.1 and earlier act on every dequeue event
-whatever bit 19 holds, so a queue manager that sets bit 19 must not be paired
-with them. The top's layout, the pins and the outlines are release 2.0.1's,
-and only the partition's GDS, netlist, SPEF and timing views change (Release
-2.1 ECO, section 4).
+With bit 19 always low, every event acts as a dequeue. Releases 2.0.1
+and earlier act on every dequeue event whatever bit 19 holds, so a queue
+manager that sets bit 19 must not be paired with them.
+
+The deepest queue is 2,097,151 descriptors as a port counts them, with the
+descriptors on their way in either direction (Interface Specification,
+section 4.5), and the queue manager must keep every queue within it. Releases
+2.1 and earlier count at most 65,535 descriptors in a queue.
 
 4. Clocks and timing
 ====================

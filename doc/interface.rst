@@ -155,8 +155,10 @@ recently used order changes, and ``DEQ_DROPPED`` is not incremented,
 whatever the queue and its depth. The pins and registers behave cycle for
 cycle as if ``deq_in_valid`` had been low in that cycle. Section 4.7 gives
 the outcome of a flush event beside other requests. Elsewhere in this
-document a dequeue event is one with bit 19 clear, and it acts as in
-release 2.0.1.
+document a dequeue event is one with bit 19 clear.
+
+Every descriptor that the queue manager removes from a queue, by a flush
+too, still gets its own dequeue event with bit 19 clear.
 
 3.4 Hold mask
 -------------
@@ -204,7 +206,9 @@ are kept. Which of the descriptors within 8 cycles of a tick are counted in
 the old epoch is not specified, so a test that depends on it leaves 16 idle
 cycles on each side of the tick. Writing ``EPOCH_CYCLES`` restarts the epoch
 timer, and the first tick follows ``EPOCH_CYCLES`` cycles after the write
-is performed at the top. A value of 1 gives a tick in every cycle.
+is performed at the top, which is after its data beat is accepted and
+before its response header is loaded. A value of 1 gives a tick in every
+cycle.
 
 4.3 Migration
 -------------
@@ -220,7 +224,7 @@ descriptor that cannot be given a queue, because the pool is empty or
 because a queue was allocated in the cycle before, is sent to its class
 queue, and the flow migrates at its next descriptor that finds a queue.
 
-A port whose ``THRESHOLD`` is zero migrates no flow (release 1.1). Its
+A port whose ``THRESHOLD`` is zero migrates no flow. Its
 descriptors are sent to their class queue, or to the dedicated queue that
 their entry already owns. Byte counting, eviction, drain counters, hold bits,
 idle detection and reclaim work as with any other threshold, so an entry
@@ -230,16 +234,17 @@ entry is evicted. The port's ``MIGRATIONS`` counter stays still and
 value, or back, takes effect like any other register write (section 4.7).
 Descriptors sampled before the write's data beat is accepted see the old
 value, those sampled from then until 32 core cycles after its response header
-is loaded may see either value, and later ones see the new value. After that
-window a flow whose count reaches the new threshold migrates at its next
-descriptor that finds a queue. In release 1.0 a threshold of zero
-migrated every flow at its first descriptor that found a queue.
+is loaded may see either value, and later ones see the new value. A
+descriptor takes one value for its whole test, whether migration is on
+included. After that window a flow whose count reaches the new threshold
+migrates at its next descriptor that finds a queue.
 
 4.4 Drain and hold
 ------------------
 
 When the migrating descriptor is sent, the depth of its class queue c is
-copied into the drain counter of d. This depth counts every older
+copied into the drain counter of d, which is as wide as the depth counter.
+This depth counts every older
 descriptor sent to c that has not been dequeued, taking into account the
 dequeue event that is applied in the same cycle (section 4.6). If the copy
 is not zero, ``hold_mask[d]`` is set. Every later dequeue event of queue c
@@ -248,24 +253,34 @@ decrements the drain counter, and the hold bit falls when it reaches zero.
 4.5 Depth, idle queues and reclaim
 ----------------------------------
 
-Each port keeps a depth counter (16 bits, stops at zero and at its maximum)
-for each of its 8 + DQ queues. Sending a descriptor to a queue increments it
-and a dequeue event of that queue decrements it.
+Each port keeps a depth counter of 21 bits for each of its 8 + DQ queues.
+Sending a descriptor to a queue increments it, a dequeue event of that queue
+decrements it, and it stops at zero and at 2^21 - 1. The deepest queue is
+therefore 2,097,151 descriptors (128 MiB at the 64-byte minimum), counted as
+the port counts them: sent to the queue and not yet taken off by an applied
+dequeue event, so descriptors on their way in either direction count too.
+The queue manager must keep every queue within it. The width is the most
+that the partition's outline, fixed at RTL freeze, holds at its starting
+utilization. Depth and drain counters follow every queue within that depth
+exactly.
 
 A dedicated queue is idle when all of the following hold:
 
 * its depth is zero and its hold bit is clear,
-* more than ``IDLE_CYCLES`` cycles have passed since it was last allocated
-  or sent a descriptor (``IDLE_CYCLES`` is never below 4),
-* no descriptor that hit its owner entry is between the table update and
-  the output register.
+* it was last allocated or sent a descriptor in cycle S (t + 5 of section
+  4.6, the allocating descriptor included), and the cycle is S +
+  ``IDLE_CYCLES`` + 1 or later (``IDLE_CYCLES`` is never below 4),
+* no descriptor that hit its owner entry was counted (t + 4) in the cycle
+  before. A descriptor of the flow counted in the cycle of the decision goes
+  to the class queue.
 
 A queue's idle time is measured against the value of ``IDLE_CYCLES`` at its
 last allocation or descriptor, so a write of ``IDLE_CYCLES`` applies to a
 queue from its next allocation or descriptor on.
 
-Whenever the pool is empty, the port returns the least recently used idle
-queue to the pool. Allocation and sending a descriptor both count as use.
+A reclaim is decided in a cycle that begins with the pool empty, so at the
+earliest in the cycle after the allocation that took the last free queue.
+It returns the least recently used idle queue to the pool. Allocation and sending a descriptor both count as use.
 After reset the order is queue 0 least recently used to queue DQ - 1 most
 recently used. The owner's entry keeps counting, but its flow goes back to
 its class queue. A descriptor of that flow that has not yet left the port
@@ -280,7 +295,8 @@ cycle after D in which no migration or eviction of an idle owner writes the
 map. The queue is free from the cycle after the revert is written, so at the
 earliest in D + 2. A migration or new entry that rewrites the owner's lane
 first cancels the revert, and the queue is then free from the cycle after the
-cancelling write. No new reclaim is decided while a revert waits, and
+cancelling write. No new reclaim is decided while a revert waits, the
+cycle in which it is written included, and
 ``reclaim_pulse`` is high in the first cycle in which the queue is free. A
 queue never has two owners.
 
@@ -327,8 +343,8 @@ Reclaim and descriptors of the flow in         Every descriptor not yet sent goe
 flight                                         queue
 Eviction of an idle owner while a descriptor   Not possible: the queue counts as busy (4.5)
 of its flow is about to be sent
-Eviction and reclaim of the same queue in      The queue is returned once
-one cycle
+Eviction and reclaim of the same queue in      The queue is returned once and counted once
+one cycle                                      in ``RECLAIMS``
 Reclaim and a map update of a migration in     The migration wins; the reclaim of that entry
 one cycle                                      is dropped and the queue is returned once
 Dequeue and descriptor on one queue in one     Both act; a dequeue at depth zero is dropped
@@ -407,7 +423,10 @@ A request with status 1 to 4 has no effect. Status 1 is checked before 2,
 and 2 before 3. The response data beat is zero for every write.
 
 A request is open from the cycle in which its header beat is accepted until
-its response header is loaded. A core reset seen in that window answers it
+its response header is loaded, which is the edge at which the header first
+appears on ``mgmt_out``. A read returns the register's value in one core
+cycle between the acceptance of its header beat and the loading of its
+response header. A core reset seen in that window answers it
 with status 5, even where a response is already on its way. A write whose data
 beat follows the core reset still has that beat accepted, so the packet ends
 as usual, and is answered with status 5 without being performed.
@@ -431,7 +450,7 @@ Address    Name          Type  Reset     Description
 0x009      UNTRACKED     RC    0         [31:0] descriptors with no entry
 0x00A      POOL_FREE     RO    DQ        [4:0] free dedicated queues
 0x00B      HOLD          RO    0         [DQ-1:0] hold bits
-0x020+q    DEPTH         RO    0         [15:0] depth of queue q, for q below 8 + DQ
+0x020+q    DEPTH         RO    0         [20:0] depth of queue q, for q below 8 + DQ
 =========  ============  ====  ========  ==============================================
 
 A core reset returns ``THRESHOLD`` to 0x10000, so migration is on again
@@ -448,6 +467,10 @@ Address    Name          Type  Reset       Description
 0x010+p    MIGRATIONS    RC    0           [31:0] allocations of port p
 0x018+p    RECLAIMS      RC    0           [31:0] reclaims of port p
 =========  ============  ====  ==========  ============================================
+
+``MIGRATIONS`` and ``RECLAIMS`` count a port's ``migrate_pulse`` or
+``reclaim_pulse`` two cycles after it, so an allocation from t + 7 (section
+4.6).
 
 5.3 Register ring
 -----------------
@@ -511,8 +534,11 @@ While the core domain is in reset:
 * the tables, maps, depth and drain counters, pools and port registers return
   to their reset values, and so do the top registers and statistics,
 * ``mgmt_in_ready`` is low, except to take the data beat of a write whose
-  header was accepted, and a request that has been accepted and not yet
-  answered gets a response with status 5 (reset),
+  header was accepted. The management side sees the core reset through its
+  synchronizer, so ``mgmt_in_ready`` falls at the latest at the fourth
+  rising edge of ``mgmt_clk`` that samples ``core_rst_n`` low, and stays low
+  until the core domain has left reset. A request accepted before then is
+  answered by the rules of section 5.1,
 * both sides of the two crossing FIFOs are reset.
 
 The queue manager must be reset or flushed together with the core domain
@@ -521,13 +547,15 @@ The queue manager must be reset or flushed together with the core domain
 6.2 Management domain
 ---------------------
 
-While the management domain is in reset the management side, the two
-crossing FIFOs and ``mgmt_in_ready`` are reset, and ``mgmt_out_valid`` is
-low. A request that is open when the domain enters reset gets no response,
-or no further beat of a response whose header has already moved, and a
-response that the ring returns for it later is discarded. Such a request may
-or may not have been performed, so software reads back a register that it
-was writing when the reset came. Descriptors, dequeue events, the tables and every register keep
+While the management domain is in reset the management side and the two
+crossing FIFOs are reset, and ``mgmt_in_ready`` and ``mgmt_out_valid`` are
+low from the edge at which the domain enters reset. A request whose
+response has not been sent when the domain enters reset gets no response or
+no further beat, and a response that the ring returns for it later is
+discarded. A write whose response header was loaded has been performed, one
+whose data beat was not accepted has not, and one in between may or may not
+have been performed, so software reads back a register that it was writing
+when the reset came. Descriptors, dequeue events, the tables and every register keep
 working and keep their values. After the reset ``mgmt_in_ready`` stays low
 until the core side holds no request from before the reset. The first request
 beat accepted after a reset may be presented in the first cycle in which
@@ -553,4 +581,13 @@ Release  Change
          (sections 3.3 and 4.7). Release 2.0.1 and earlier acted on every
          dequeue event whatever bit 19 held. All other events behave cycle
          for cycle as in release 2.0.1.
+2.2      A descriptor takes one ``THRESHOLD`` value for its whole test
+         (section 4.3); in release 2.1 and earlier a write from zero could
+         migrate one descriptor. Depth and drain counters are 21 bits wide,
+         ``DEPTH`` reads [20:0] and the deepest queue is given (sections 4.5
+         and 5.2); at 16 bits a class queue deeper than 65,535 descriptors
+         released a hold early, and a dedicated queue that deep could be
+         reclaimed while it held descriptors. Sections 3.3, 4.2, 4.5, 4.7,
+         5.1, 5.2, 6.1 and 6.2 state more exactly what earlier releases
+         already did, and change no pin.
 =======  ==================================================================

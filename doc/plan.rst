@@ -111,7 +111,8 @@ Cycle  Stage      Where             Work
 1      IN_P       partition         Input register, drives the read addresses
 2      RD         macros            Four table macros and the map macro sample the set
 3      RDQ        partition         Read data registered, older writes merged,
-                                    threshold minus length formed
+                                    threshold minus length and migration flag
+                                    formed from one ``THRESHOLD`` value
 4      UPD        partition         Sums and threshold tests beside the match, bypass,
                                     hit or victim, allocation, writes issued
 5      MAP/OUT_P  partition         Lane select, map forwarding, egress field, depth,
@@ -732,6 +733,12 @@ threshold change applied to them, and no change for 1 GHz, because every
 path class of the partition met 1.000 ns after routing (Run r09, section 2).
 The outlines are unchanged. The flow now takes the partition's outline as
 given, where it had sized it from synthesis, which at 1 GHz grew it.
+
+Release 2.2 changes the partition's RTL for two faults that bench cases
+show (Design Review, section 9): the migration flag is registered with the
+threshold test at RDQ, and the depth and drain counters are 21 bits wide.
+The outlines are unchanged, and the partition's cells and macros take 54.7%
+of its core at the start of placement.
 
 =============  ======================  ===========  ==================================
 Level          Outline                 Area         Utilization (run r02)

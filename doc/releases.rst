@@ -13,9 +13,10 @@ partition ``eqi_port`` and the top ``eqi_top``, are built and signed off with
 ``make signoff`` from that commit alone. Release 1.0 is the frozen base,
 release 1.1 changes the partition by an ECO on its routed database, release
 1.2 rebuilds the top level, release 2.0 is the same pipe at a
-``core_clk`` period of 1.000 ns, release 2.0.1 closes its flat hold, and
+``core_clk`` period of 1.000 ns, release 2.0.1 closes its flat hold,
 release 2.1 makes the partition ignore flush events by a metal-only ECO of
-release 2.0.1.
+release 2.0.1, and release 2.2 holds that function in its sources, mends two
+faults of the partition and is laid out anew.
 
 The releases are listed below with their design commits and the runs that
 signed them off. Releases 1.0 to 1.2 stay buildable from their own commits.
@@ -32,6 +33,11 @@ Release  Design commit  Run   Change
                               in the sources, spare cells (section 4)
 2.0.1    e39d0b1        r12   One reference for the port budgets, flat hold
                               closed, top's hold margin 8 ps (section 5)
+2.1      not released   r13   Flush events ignored, by a metal-only ECO of
+                              release 2.0.1 (section 6)
+2.2      RELEASE_COMMIT   r14   Release 2.1's function in the sources, the
+                              ``THRESHOLD`` test and 21-bit depth counters
+                              mended, new layout (section 7)
 =======  =============  ====  ===================================================
 
 A sign-off of releases 1.0 to 1.2 from their own commits now meets the
@@ -468,11 +474,14 @@ The changes from release 2.0.1 are the following:
 6.2 Commit and run
 ------------------
 
-The release run of release 2.1 has not been made. The ECO's whole sign-off
-on the development build is run r13 (Run r13: release 2.1 ECO sign-off on
-the development build).
+Release 2.1 was not released. Its release run was not made, and release 2.2
+replaced it. The ECO's whole sign-off on the development build is run r13
+(Run r13: release 2.1 ECO sign-off on the development build). The ECO's
+scripts, patches and configurations stay in the tree, outside ``make
+signoff``, ``make handoff`` and CI, and run at commit ad700c6.
 
 6.3 Open items
 --------------
 
-The open items of release 2.1 are those of the README, section Open items.
+The open items of release 2.1 are those of the README, section Open items,
+at commit ad700c6.

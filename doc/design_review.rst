@@ -318,8 +318,8 @@ J1    Section 4 of the Integration Notes     moderate  The section gives the han
       said each hand-off port delay is the             built: inputs add the reference's late      the hand-off constraints within 1 ps of
       budget plus the reference arrival,               (maximum) and early (minimum) arrival,      the sign-off constraints
       which for an output would ask 1,037.6            outputs subtract its early (maximum) and
-      ps at SS and a minimum of +295.1 ps at           late (minimum) arrival less the credit
-      FF
+      ps at SS and a minimum of +295.1 ps              late (minimum) arrival less the credit
+      at FF
 J2    A chip register balanced to the mean   moderate  The table of section 4 lists the            Hold and setup of the top's sign-off at
       (295.1 ps at FF) launches 21.8 ps                reference's early and late arrival beside   the input ports (run r12). The chip times
       after the early arrival that sign-off            the mean, and the section states that the   its own paths
@@ -330,9 +330,9 @@ J2    A chip register balanced to the mean   moderate  The table of section 4 li
       branch) is nowhere assigned
 J3    Registers tied near the mean can       minor     The flat timing fails where its reference   Flat timing of the release run and self-test
       launch a few ps apart, as their early            register launches more than 0.5 ps from     case ``flat_other_reference``
-      and late spreads differ (sign-off took           sign-off's, early or late
-      ``epoch_cycles[24]``, the flat run
-      ``epoch_cycles[12]``, at FF)
+      and late spreads differ (sign-off                sign-off's, early or late
+      took ``epoch_cycles[24]``, the flat
+      run ``epoch_cycles[12]``, at FF)
 J4    The notes said no partition register   minor     The text says no function port path: the    Flat timing of the pipe in shift mode
       is on a port path, but the scan ports            scan ports reach the partitions' chains
       reach the partitions' chains                     and are timed in shift

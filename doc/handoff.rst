@@ -19,41 +19,29 @@ levels into ``build/handoff/LEVEL/`` and checks them. ``files.sha256`` beside
 the two folders holds a checksum of every file.
 
 Every view is made from the routed database of its level, its netlist and
-its extraction. The views are those of release 2.1, the design that ships:
-the partition changed by the release 2.1 ECO (``build/eco/eqi_port``), and
-the top's release 2.0.1 layout with that partition in its GDS
-(``build/eco/eqi_top``). The constraint files give ``core_clk`` its period
-of 1.000 ns. ``make handoff HANDOFF_LAYOUT=build/flow`` writes release
-2.0.1's views instead. The views of releases 1.0 to 1.2 are made by ``make
-handoff`` from their own commits.
+its extraction. The views are those of release 2.2, whose layouts are new;
+the pins and outlines of both levels are unchanged. The constraint files
+give ``core_clk`` its period of 1.000 ns. The views of earlier releases are
+made by ``make handoff`` from their own commits.
 
-Release 2.1 changes the partition's GDS, netlist, SPEF and timing views. The
-flush pin ``deq_in_data[19]``, which drove nothing in release 2.0.1, now
-loads 1.91 to 2.06 fF in the SS view (0.01 fF before) and has setup and
-hold arcs. The abstracts, the top's netlist and its SPEF are those of
-release 2.0.1.
-
-The release run of release 2.1 has not been made. The figures below come
-from ``make handoff`` on the development build of run r13 (Run r13: release
-2.1 ECO sign-off on the development build), which built and checked the
-views of both levels at 1.000 ns (12 timing sessions within 1.0 ps of the
-project's constraints). Release 2.0.1's run r12, from commit e39d0b1, passed
-the same checks on its own views; its figures differ only in the
-partition's rows, which are given beside them.
+The figures below come from ``make handoff`` in run r14, the release run of
+release 2.2 (Run r14: release 2.2), which built and checked the views of
+both levels at 1.000 ns (12 timing sessions within 1.0 ps of the project's
+constraints).
 
 The release fields are listed below.
 
 =================  ==========================================================
 Field              Value
 =================  ==========================================================
-Release            2.1, not yet released (2.0.1: run r12, commit e39d0b1; 2.0:
+Release            2.2, commit 7ae125f (2.0.1: run r12, commit e39d0b1; 2.0:
                    run r10, commit 10fc86d; 1.2: run r08, commit 16f6cf7;
                    1.1: run r07, commit ac409f3; 1.0: run r06, commit
-                   4906605)
-Release run        not made for release 2.1; development build run r13
+                   4906605; 2.1 was not released)
+Release run        r14
 ``core_clk``       1.000 ns in func, 10 ns in shift
-Figures            Run r13 (release 2.1 on the development build, 1.000
-                   ns), hand-off checks PASS, views and timing (section 5)
+Figures            Run r14 (release 2.2, 1.000 ns), hand-off checks PASS,
+                   views and timing (section 5)
 =================  ==========================================================
 
 2. Views
@@ -141,36 +129,33 @@ analysis, exceptions, drive and load) is copied as read.
 
 Because the arrivals differ between corners, each corner has files of its
 own. The reference registers of a corner are the same in both modes. They
-are listed below with their arrivals in run r13 (release 2.1). They are the
-registers of run r12 (release 2.0.1), and the partition's arrivals moved by
-at most 0.003 ps.
+are listed below with their arrivals in run r14 (release 2.2).
 
 =========  ======  ======================================================  ==========  ==========
 Level      Corner  Reference register (clock pin)                          Early (ps)  Late (ps)
 =========  ======  ======================================================  ==========  ==========
-eqi_port   SS      ``u_ring_node.dropped_count[15]$_SDFFE_PP0P_``          158.525     189.448
-eqi_port   TT      ``u_reclaim.g_timer[19].timer[7]$_SDFF_PP0_``           115.516     138.484
-eqi_port   FF      ``u_reclaim.older[209]$_SDFFE_PP1P_``                   93.134      109.642
-eqi_top    SS      ``g_port[1].u_out_regs.hold_mask[22]$_SDFF_PP0_``       408.904     468.502
-eqi_top    SS      ``u_mgmt_rx.beat_data[23]$_DFF_P_``                     110.768     131.944
-eqi_top    TT      ``g_port[4].u_in_regs.port_desc_data[61]$_DFF_P_``      316.834     367.998
-eqi_top    TT      ``u_req_fifo.g_word[1].word_q[4]$_DFF_P_``              81.199      99.037
-eqi_top    FF      ``u_stats.g_counter[14].value[28]$_SDFF_PP0_``          266.406     309.597
-eqi_top    FF      ``u_mgmt_tx.read_data[13]$_DFF_P_``                     67.211      78.875
+eqi_port   SS      ``u_reclaim.g_timer[12].timer[3]$_SDFF_PP0_``           151.296     183.257
+eqi_port   TT      ``u_reclaim.g_timer[9].timer[15]$_SDFF_PP0_``           109.833     133.825
+eqi_port   FF      ``rdq_data[78]$_DFF_P_``                                89.622      105.131
+eqi_top    SS      ``g_port[7].u_in_regs.port_desc_data[92]$_DFF_P_``      433.542     496.789
+eqi_top    SS      ``u_mgmt_tx.read_data[15]$_DFF_P_``                     123.242     145.557
+eqi_top    TT      ``g_port[7].u_in_regs.port_desc_data[16]$_DFF_P_``      338.806     387.493
+eqi_top    TT      ``u_mgmt_tx.read_data[25]$_DFF_P_``                     92.285      108.424
+eqi_top    FF      ``g_port[6].u_out_regs.desc_out_data[51]$_DFF_P_``      284.618     325.899
+eqi_top    FF      ``u_mgmt_tx.read_data[23]$_DFF_P_``                     75.142      87.925
 =========  ======  ======================================================  ==========  ==========
 
 At the top the first register of each corner is on ``core_clk`` and the second
-on ``mgmt_clk``. The largest reconvergence credit is 16.7 ps in the partition
-and 59.6 ps at the top, both at SS. The head of each file repeats its own
+on ``mgmt_clk``. The largest reconvergence credit is 13.0 ps in the partition
+(SS) and 41.3 ps at the top (FF). The head of each file repeats its own
 figures. The top's input-port registers are clocked ahead of its other
 registers (by 45 ps at SS since release 2.0, 75 ps in release 1.2), and the
 register nearest the mean arrival can fall among the input-port registers,
-the output-port registers or the others. In runs r12 and r13 the router took an
-output register of port 1 at SS, an input register of port 4 at TT and a
-statistics counter at FF. Sign-off chooses its own on its own extraction
-(on ``core_clk`` in run r12 ``g_port[1].u_out_regs.hold_mask[5]`` at SS,
-``g_port[4].u_in_regs.port_desc_data[19]`` at TT and
-``u_epoch_timer.epoch_cycles[24]`` at FF).
+the output-port registers or the others. In run r14 the router took input
+registers of port 7 at SS and TT and an output register of port 6 at FF.
+Sign-off chooses its own on its own extraction (on ``core_clk`` in run r14
+``g_port[7].u_in_regs.port_desc_data[77]`` at SS and
+``u_resp_fifo.g_word[0].word_q[10]`` at FF, as the flat timing reads them).
 
 3.2 Other contents
 ------------------
@@ -190,36 +175,32 @@ each in a session of its own. The top is timed with the partitions as their
 timing views. The hand-off session fails if its file sources anything or
 defines the helper. The check compares the worst setup and hold slack, the
 total negative slack and each port's worst setup and hold slack, and fails
-on any difference over 1 ps or on any missing input. The results of run r13
-(release 2.1, 1.000 ns) are listed below, with the worst slacks, which
-were equal on both sides. The top's rows equal run r12's. The partition's
-worst setup at SS is now the ECO's path into ``deq_valid`` (+11.986 ps,
-against +23.117 ps in run r12), and in shift the same path sets the SS row
-(+5,511.986 ps). The partition's other rows moved by at most 6.5 ps of setup
-(shift at TT), and its hold rows not at all.
+on any difference over 1 ps or on any missing input. The results of run r14
+(release 2.2, 1.000 ns) are listed below, with the worst slacks, which
+were equal on both sides.
 
 ================  ======  ==========  =========  ===============
 Level, mode       Corner  Setup (ps)  Hold (ps)  Port diff. (ps)
 ================  ======  ==========  =========  ===============
-eqi_port, func    SS      +11.986     +42.614    0.000
-eqi_port, func    TT      +128.301    +24.961    0.000
-eqi_port, func    FF      +162.960    +13.777    0.000
-eqi_port, shift   SS      +5511.986   +42.614    0.001
-eqi_port, shift   TT      +5655.058   +24.961    0.001
-eqi_port, shift   FF      +5723.057   +13.777    0.001
-eqi_top, func     SS      +40.941     +23.661    0.000
-eqi_top, func     TT      +179.399    +16.636    0.000
-eqi_top, func     FF      +245.264    +8.114     0.000
-eqi_top, shift    SS      +668.356    +23.661    0.001
-eqi_top, shift    TT      +779.656    +16.636    0.001
-eqi_top, shift    FF      +840.725    +8.114     0.001
+eqi_port, func    SS      +29.203     +37.469    0.000
+eqi_port, func    TT      +115.656    +25.250    0.000
+eqi_port, func    FF      +159.719    +14.769    0.000
+eqi_port, shift   SS      +5542.810   +37.469    0.001
+eqi_port, shift   TT      +5667.011   +25.250    0.001
+eqi_port, shift   FF      +5727.140   +14.769    0.000
+eqi_top, func     SS      +88.634     +33.044    0.000
+eqi_top, func     TT      +191.919    +18.411    0.000
+eqi_top, func     FF      +247.320    +8.057     0.000
+eqi_top, shift    SS      +684.976    +33.044    0.001
+eqi_top, shift    TT      +791.929    +18.411    0.001
+eqi_top, shift    FF      +849.928    +8.057     0.001
 ================  ======  ==========  =========  ===============
 
 No port slack differed by more than 0.001 ps, over 744 port slacks of the
 partition and 4,502 of the top in each session. These slacks are timed on
 the router's own extraction (``final.spef``), so they differ from those of
-sign-off, which extracts the layout itself (+21.8 ps setup at SS in the
-partition and +50.9 ps at the top in run r13).
+sign-off, which extracts the layout itself (+34.5 ps setup at SS in the
+partition and +81.3 ps at the top in run r14).
 
 4. Abstracts and timing views
 =============================
@@ -240,7 +221,7 @@ third, at x = 0.144 + 0.192k um from the block's origin. The M7 obstruction
 covers only the top's own share. Each of the 2,463 chip tracks is left open
 by the track's width and the layer's spacing either side. The chip must place
 the block at an x that is a multiple of 0.192 um, so that its own M7 tracks
-fall on these. In runs r12 and r13 none of the 45,253 M7 shapes of the routed top
+fall on these. In run r14 none of the 45,330 M7 shapes of the routed top
 (wires, vias, straps and via arrays) reached into the space left open for a
 chip track, and the read-back found none of the 2,463 chip tracks blocked by
 the abstract's 2,464 M7 obstruction boxes.
@@ -257,23 +238,22 @@ makes them tighter where such an exception applies (the func-mode false
 path to ``scan_out``).
 
 Each clock pin carries its insertion delay as a pair of clock-tree-path arcs,
-early and late. The rising-edge delays at the smallest input slew in run r13
-are listed below (run r12: the same, but 131.10 ps for the partition's
-early arc at SS). The top's early arc is that of its early input-port
+early and late. The rising-edge delays at the smallest input slew in run r14
+are listed below. The top's early arc is that of its early input-port
 registers.
 
 =========  ======  ============  ==========  ==========
 Level      Corner  Clock         Early (ps)  Late (ps)
 =========  ======  ============  ==========  ==========
-eqi_port   SS      ``core_clk``  131.11      163.10
-eqi_port   TT      ``core_clk``  100.41      124.50
-eqi_port   FF      ``core_clk``  81.03       104.01
-eqi_top    SS      ``core_clk``  381.35      460.87
-eqi_top    SS      ``mgmt_clk``  102.52      115.46
-eqi_top    TT      ``core_clk``  296.19      361.82
-eqi_top    TT      ``mgmt_clk``  77.61       87.21
-eqi_top    FF      ``core_clk``  247.65      308.93
-eqi_top    FF      ``mgmt_clk``  63.39       72.36
+eqi_port   SS      ``core_clk``  124.34      164.09
+eqi_port   TT      ``core_clk``  93.09       125.64
+eqi_port   FF      ``core_clk``  75.79       105.27
+eqi_top    SS      ``core_clk``  401.92      492.87
+eqi_top    SS      ``mgmt_clk``  118.39      129.73
+eqi_top    TT      ``core_clk``  312.92      386.47
+eqi_top    TT      ``mgmt_clk``  89.12       98.09
+eqi_top    FF      ``core_clk``  262.14      326.97
+eqi_top    FF      ``mgmt_clk``  72.90       80.45
 =========  ======  ============  ==========  ==========
 
 5. Checks
@@ -289,9 +269,8 @@ arc. At the top it also fails on any chip track that an M7 obstruction
 reaches. ``make handoff-views handoff-check HANDOFF_LAYOUT=DIR
 HANDOFF_DIR=DIR`` repeats both from a saved copy of the routed levels.
 
-In run r13 all 22 rules of the read-back passed, and all 12 timing sessions
-agreed within 1.0 ps, so ``make handoff`` ended with exit 0, as in run
-r12.
+In run r14 all 22 rules of the read-back passed, and all 12 timing sessions
+agreed within 1.0 ps, so ``make handoff`` ended with exit 0.
 
 Each check is seen to fail on a spoiled input in the self-test cases listed
 below.
@@ -323,10 +302,10 @@ is why the comparison covers every port.
   hold slacks agreed within 0.4 ps. The hand-off files follow the router's
   reading, in which the receiving register is clocked early for setup. This
   comparison rests on that trial layout alone and was not repeated on runs
-  r06 to r08 or on runs r12 and r13.
+  r06 to r08 or on runs r12 to r14.
 - On the same trial layout the func SS files of both levels were read by
   OpenROAD's timer without an error or a warning. The files of runs r06 to
-  r08 and of runs r12 and r13 were read only by the router, and no file has been read
+  r08 and of runs r12 to r14 were read only by the router, and no file has been read
   by the chip's own tools.
 - The top's timing views and constraints rest on the partition's timing views,
   and so on the register file's typical-only model.

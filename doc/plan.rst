@@ -721,6 +721,11 @@ Die (um)                  460 x 230          -            473.04 x 236.52    473
 The top's routed count includes about 6,800 hold buffers and the buffers of
 its long wires between the strips and the partition pins.
 
+In release 2.2, with 21-bit depth and drain counters, a partition
+synthesizes to 18,904 cells with 3,572 registers and routes to 21,856 cells,
+the top's own logic to 7,676 cells and 19,313 routed, and the pipe to
+194,161 cells (run r14).
+
 7.1 Outlines at RTL freeze
 --------------------------
 

@@ -35,7 +35,7 @@ Release  Design commit  Run   Change
                               closed, top's hold margin 8 ps (section 5)
 2.1      not released   r13   Flush events ignored, by a metal-only ECO of
                               release 2.0.1 (section 6)
-2.2      RELEASE_COMMIT   r14   Release 2.1's function in the sources, the
+2.2      7ae125f        r14   Release 2.1's function in the sources, the
                               ``THRESHOLD`` test and 21-bit depth counters
                               mended, new layout (section 7)
 =======  =============  ====  ===================================================
@@ -485,3 +485,77 @@ signoff``, ``make handoff`` and CI, and run at commit ad700c6.
 
 The open items of release 2.1 are those of the README, section Open items,
 at commit ad700c6.
+
+
+7. Release 2.2
+==============
+
+7.1 Change
+----------
+
+Release 2.2 holds release 2.1's function in its sources and mends two
+faults of the partition that releases 2.0.1 and 2.1 share (Interface
+Specification, revision 2.2; Design Review, section 9). Both levels are laid
+out anew on the frozen outlines. The changes from release 2.1 are the
+following:
+
+- the flush change of ``eco/patches`` in ``rtl/`` and ``tb/``, whose
+  sources are no longer locked
+- the migration flag registered with the threshold test at RDQ, so a
+  descriptor takes one ``THRESHOLD`` value for its whole test
+- depth and drain counters of 21 bits in place of 16, the widest that the
+  partition's outline holds at its starting utilization, and ``DEPTH``
+  [20:0]
+- the ring node's read data as an AND-OR of its exclusive selects
+- bench cases for both faults in ``test=threshold_edge`` and ``test=epoch``
+- synthesis aiming at 99% of the period, the placement repair aiming at the
+  placement gate's margin, and the top's clock tree built with a skew bound
+  of 35 ps (Run r14, section 3)
+- the release 2.1 ECO's scripts, patches and configurations outside
+  ``make signoff``, ``make handoff`` and CI, and CI without release 2.0.1's
+  configurations
+
+7.2 Commit and run
+------------------
+
+Release 2.2 is the design of commit 7ae125f. Run r14 is ``make signoff``
+and then ``make handoff`` from a fresh clone of that commit with an empty
+build folder and HOME (Run r14: release 2.2). Both levels passed (SIGNOFF
+PASS, 29 and 30 checks passed, the lock and the record compared), and the
+hand-off views were built and checked. Of the project's scripts 14 passed
+and 2 failed, the hold shift of the top and the stage gates at placement
+(Run r14, section 5), so release 2.2 is not signed off in full. Both
+misses stand in ``signoff/pending``.
+
+7.3 Targets
+-----------
+
+The targets of release 2.2 that differ from release 2.0.1's are listed
+below. Figures through the register file are estimates, as its timing view
+is typical only.
+
+===============================  ==============================  ==============================
+Target                           Release 2.2 (run r14)           Release 2.0.1 (run r12)
+===============================  ==============================  ==============================
+Setup at SS, partition / top     +34.5 / +81.3 ps                +25.2 / +50.9 ps
+Hold at FF, partition / top      +14.5 / +5.0 ps                 +13.1 / +3.8 ps
+Flat setup / hold at SS          +37.3 / +31.1 ps                +38.1 / +27.7 ps
+Flat hold at FF                  +5.0 ps                         +3.8 ps
+Port registers from the mean     48.4 ps (SS)                    39.8 ps (SS)
+Top hold cells                   1,316                           1,179
+Top's routed hold margin         8 ps against 32.5 ps, missed    8 ps against 7.1 ps
+Stage gates (placement)          missed (section 5 of run r14)   pass
+Partition starting utilization   54.7%                           within 53% +- 2%
+Synthesized partition cells      18,895                          17,207
+Pipe cells (placed)              194,161                         177,378
+Power, top / partition           529.1 / 65.0 mW                 527.3 / 64.8 mW
+Static drop, top / partition     0.95% / 0.39%                   0.92% / 0.38%
+Correlation, partition / top     100.0% / 99.8%                  100.0% / 97.4%
+Bench time of the twelve runs    40.5 s                          19.9 s (release 2.1's bench)
+===============================  ==============================  ==============================
+
+7.4 Open items
+--------------
+
+The open items of release 2.2 are those of the README, section Open items,
+at the README commit of this release.

@@ -46,6 +46,8 @@ r10    eqi_top   sign-off    +50.9      0         +2.6       0         0      2,
 r11    eqi_top   routed      +50.9      0         +3.8       -         -      -            r11_flat_hold
 r12    eqi_port  sign-off    +25.2      0         +13.1      0         0      2,837.4      r12_release
 r12    eqi_top   sign-off    +50.9      0         +3.8       0         0      2,407.3      r12_release
+r14    eqi_port  sign-off    +34.5      0         +14.5      2         0      3,157.6      r14_release
+r14    eqi_top   sign-off    +81.3      0         +5.0       3         0      2,455.8      r14_release
 =====  ========  ==========  =========  ========  =========  ========  =====  ===========  ====================
 
 Overflow and DRC counts need global and detailed routing, which r01 did not
@@ -70,4 +72,7 @@ The r09 rows are trials at 1.000 ns with the sign-off's slack and clock
 checks alone. The r10 rows are release 2.0, both levels at 1.000 ns. The
 r11 row is the top at the routed hold margin of 8 ps on the development
 build, with the sign-off's slack check alone, and the r12 rows are release
-2.0.1.
+2.0.1. Run r13 is the release 2.1 ECO on the development build, whose
+figures are in its record. The r14 rows are release 2.2, laid out anew;
+its global routes end with 2 (partition) and 3 (top) tracks of overflow,
+which detailed routing clears with no marker left.

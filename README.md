@@ -6,80 +6,65 @@ heavy-hitter table, moves a flow that crosses a byte threshold from its class
 queue to one of 24 dedicated queues, and holds that queue at the queue manager
 until the flow's older descriptors have left, so the flow stays in order. It
 is built on the ASAP7 PDK as the top level `eqi_top` with eight hardened
-`eqi_port` partitions and 72 two-port SRAM macros, at 1 GHz (release 2.0.1,
-and release 2.1 in preparation).
+`eqi_port` partitions and 72 two-port SRAM macros, at 1 GHz (release 2.2).
 
-![eqi_top of release 2.0.1 after routing, run r12](runs/r12/eqi_top_routed.png)
+![eqi_top of release 2.2 after routing, run r14](runs/r14/eqi_top_routed.png)
 
 ## Status
 
-Release 2.1 is in preparation and not yet released. It makes every port
-ignore the flush events of the queue manager's next revision (a dequeue
-event with bit 19 set acts on nothing; Interface Specification, revision
-2.1) by a metal-only ECO of release 2.0.1 on the spare cells of release 2.0
-(Release 2.1 ECO). In the partition a spare INVx1 and NOR2x1 gate the
-dequeue valid and a spare BUFx2 buffers the flush pin; 7 nets are routed
-again on M2 to M4, with one via onto the flush pin's M5 shape; no cell is
-added, removed, resized or moved. The top needs no change, as it already
-drives each partition's flush pin from its input register. On the
-development build (run r13, commit `1cc62a5` and the ECO layout that
-commit `00cfc60` rebuilds identically) both ECO configurations give SIGNOFF
-PASS (`eqi_port_eco`: 29 passed, `eqi_top_eco`: 30 passed), the project's
-scripts on the changed layouts pass (11 of 11 ECO checks), and `make handoff`
-passes. The release run (`make signoff` from a fresh clone, rebuilding and
-signing off release 2.0.1 as well) has not been made, so release 2.1 is not
-signed off.
+Release 2.2 is the current design. It holds release 2.1's function in its
+sources (a dequeue event with bit 19 set is a flush event and acts on
+nothing) and mends two faults of the partition that releases 2.0.1 and 2.1
+share: a `THRESHOLD` write from zero could migrate one descriptor, because
+the migration flag and the threshold test came from two values of the
+register, and a class queue deeper than 65,535 descriptors released a
+migrated flow's hold early, because the depth and drain counters were 16
+bits wide. The flag is now registered with the test, and the counters are
+21 bits wide, the widest that the frozen partition outline holds, so the
+deepest queue is 2,097,151 descriptors (Interface Specification, section
+4.5). The design is laid out anew; release 2.1's metal-only ECO of release
+2.0.1 is no longer built, and its scripts and patches stay in `eco/`,
+outside the build and CI, and run at commit `ad700c6`.
 
-Release 2.0.1 is the current release. It is release 2.0, the 1 GHz speed
-grade, with the flat hold miss of the pipe closed at its cause: the flat
-timing took the port budgets' reference from the mean over the partitions'
-registers as well, which lie 13.9 ps ahead of the top's, so its reference
-launched 10.6 ps early at FF (Run r11). The reference is now defined once,
-as the mean arrival at the top's own registers (Integration Notes, section
-4), and every analysis takes it. Its figures come from run r12, one `make
-signoff` and then `make handoff` from a fresh clone of commit `e39d0b1` with
-an empty build folder and HOME, 8 threads. Both levels are signed off
-(SIGNOFF PASS, `eqi_port` and `eqi_top`), the flat timing of the pipe passes
-at SS and FF, and the hand-off views were built and checked. Of the
-project's own scripts on that run 17 passed and 1 failed: the correlation,
-whose two sides took their reference registers at different points. Commit
-`bb10b57` fixes it, and it then passed on the run's layouts (Run r12,
-section 3). The sign-off's lock check read N/A on that run, as the clone's
-parent held no locked files, and passed when run afterwards on the same
-clone. So release 2.0.1 is signed off at both levels, with the correlation
-passing only after a script fix.
+Its figures come from run r14, one `make signoff` and then `make handoff`
+from a fresh clone of commit `7ae125f` with an empty build folder and HOME,
+8 threads (4,730 s and 43 s). Both levels give SIGNOFF PASS (`eqi_port`: 29
+passed, `eqi_top`: 30 passed), with the lock compared and every recorded
+figure within 2% of the development build's, whose final DEFs the run
+rebuilt identically, and the hand-off views were built and checked. Of the
+project's own scripts 14 passed and 2 failed, the hold-shift script and the
+stage-gate script (Open items). Both levels pass the sign-off, but with two
+of the project's scripts failed release 2.2 is not signed off; the two
+misses stand in `signoff/pending`.
 
-The table gives the targets of release 2.0.1 against the figures of run r12,
-and release 2.1's ECO on the development build (run r13).
+The table gives the targets against the figures of run r14. Figures of
+timing paths through the register file `fakeregfile_128x64` are estimates,
+because the kit gives it a typical timing view only, which the constraints
+derate by 10% at every corner (marked *estimate*).
 
 | Target | Specification or bound | Figure | Run |
 |---|---|---|---|
-| Release 2.1: flush events | act on nothing (Interface Specification, section 4.7) | 12 of 12 bench runs pass on the patched RTL; the flush cases fail on release 2.0.1's RTL (325 errors) | r13 |
-| Release 2.1: ECO sign-off | SIGNOFF PASS of both ECO configurations | PASS (`eqi_port_eco`, `eqi_top_eco`), development build; release run not made | r13 |
-| Release 2.1: frozen layout | no cell added, removed, resized or moved; M5 and M6 of the partition and every layer of the top unchanged | 0 cells changed; 7 nets rerouted (bound 7); V5, M6 and every top layer held; M5 and V4 changed by one via onto the flush pin (aim missed) | r13 |
-| Release 2.1: CI | not longer than release 2.0.1's 39:14 on this machine | **41:13, missed by 1 min 59 s** (all steps pass) | r13 |
-| Release 2.1: new paths | setup at SS, hold at SS and FF with the routed margins (10 and 8 ps) | +11.7 ps setup at SS, +108.0 and +45.2 ps hold (router's extraction); sign-off +21.8 ps setup, the partition's worst | r13 |
-| Sign-off verdict | SIGNOFF PASS | PASS (partition, top) | r12 |
-| `core_clk` period | at most 1.000 ns (specification 1.176 ns) | 1.000 ns at both levels | r12 |
-| Setup at SS, 5% OCV | WNS >= 0 | +25.2 ps (partition), +50.9 ps (top), +38.1 ps flat | r12 |
-| Hold at SS and FF | WNS >= 0 | +13.1 ps (partition), +3.8 ps (top) at FF; flat +27.7 ps at SS, +3.8 ps at FF | r12 |
-| Top's hold margin | at least the repair-to-sign-off shift | 8 ps against 7.1 ps (FF) and 6.6 ps (SS) | r12 |
-| Throughput and latency | 1,000 Mdesc/s, at most 8 cycles | 1,000 Mdesc/s, 7 cycles | r12 |
-| Port registers within 5% of their mean | 50 ps, 5 ps kept in hand | 39.8 ps (SS), 34.5 ps (TT), 31.6 ps (FF) | r12 |
-| Hold cells in the top's layout | at most 1,500 | 1,179 (partition 961) | r12 |
-| Spare cells | about 1% of each level | 187 a partition, 180 at the top | r12 |
-| Static IR drop | 0.5% partition, 2.0% top | 0.38%, 0.92% | r12 |
-| Power at the workload | reported | 527.3 mW top (partition 64.8 mW) | r12 |
-| Router markers | 0 | 0 at both levels | r12 |
-| Stage gates | pass | pass at both levels | r12 |
-| Correlation | 95% within 25 ps | 100.0% (partition), 97.4% (top), after `bb10b57` | r12 |
-| SLVT share | at most 25%, no SLVT sequential cells | 3.3% (partition), 3.4% (top), none | r12 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28/30, 19/20 (partition); 30/30, 20/20 (top) | r12 |
-| Bench runs | all pass | 12 of 12 | r12 |
-| Scan shift | every chain | 70 chains, 29,522 flops | r12 |
-| Pipe cells | about 180,000 routed | 177,378 (19,794 a partition, 19,026 top) | r12 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | built and checked, 12 sessions within 1 ps | r12 |
-| CI | at most 20 minutes | **39 min 14 s on the quiet machine, missed** (43 min 20 s before; the sign-off's simulator builds set the floor) | r12 |
+| Sign-off verdict | SIGNOFF PASS | PASS (partition, 29 passed; top, 30 passed) | r14 |
+| Flush events, `THRESHOLD` from zero, deep class queue | Interface Specification, sections 3.3, 4.3 and 4.5 | 12 of 12 bench runs pass; `test=threshold_edge` and `test=epoch` fail on release 2.1's RTL (142 and 2,113 errors) | r14 |
+| `core_clk` period | at most 1.000 ns (specification 1.176 ns) | 1.000 ns at both levels; *estimate* on register-file paths | r14 |
+| Setup at SS, 5% OCV | WNS >= 0 | +34.5 ps (partition), +81.3 ps (top), +37.3 ps flat; *estimate* on register-file paths | r14 |
+| Hold at SS and FF | WNS >= 0 | +14.5 ps (partition), +5.0 ps (top) at FF; flat +31.1 ps at SS, +5.0 ps at FF; *estimate* on register-file paths | r14 |
+| Top's hold margin | at least the repair-to-sign-off shift | 8 ps against 9.7 ps at register ends and 32.5 ps at output ports (FF), **missed** | r14 |
+| Stage gates | each margin at least its stage's shift to sign-off | placement 40 ps against 53.5 ps (partition), 90 ps against 126.3 ps (top), **missed**; every gate of the flow passes | r14 |
+| Throughput and latency | 1,000 Mdesc/s, at most 8 cycles | 1,000 Mdesc/s, 7 cycles | r14 |
+| Port registers within 5% of their mean | 50 ps, 5 ps kept in hand | 48.4 ps (SS), 40.5 ps (TT), 35.3 ps (FF) at the top, **1.6 ps in hand at SS**; 13.2 ps in the partition | r14 |
+| Hold cells in the top's layout | at most 1,500 | 1,316 (partition 966) | r14 |
+| Starting utilization of the partition | 53% +- 2% | 54.7% | r14 |
+| Static IR drop | 0.5% partition, 2.0% top | 0.39%, 0.95% | r14 |
+| Power at the workload | reported | 529.1 mW top (partition 65.0 mW) | r14 |
+| Correlation | 95% within 25 ps | 100.0% (partition), 99.8% (top) | r14 |
+| SLVT share | at most 25%, no SLVT sequential cells | 0.9% (partition), 2.1% (top), none | r14 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29/30, 18/20 (partition); 30/30, 20/20 (top) | r14 |
+| Coverage | 90% of lines and branches | lines 100%, branches 97.7% (partition) and 98.6% (top) | r14 |
+| Scan shift | every chain | 70 chains, 31,770 flops | r14 |
+| Pipe cells | about 198,000 placed | 194,161 (21,856 a partition, 19,313 top) | r14 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | built and checked, 12 sessions within 1 ps | r14 |
+| CI | at most 20 minutes | not timed for release 2.2 (release 2.1: 41:13 on the quiet machine) | - |
 
 ## Releases
 
@@ -92,7 +77,8 @@ Each release is listed below with the commits and the run behind its figures.
 | 1.2 | 16f6cf7 | 28e16e8 | r08 | the top's hold cells removed by cause, partition of release 1.1 |
 | 2.0 | 10fc86d | 7163fb5 | r10 | 1 GHz speed grade, release 1.1's function in the sources, spare cells |
 | 2.0.1 | e39d0b1 | 268080e | r12 | flat hold closed by one reference for the port budgets, top's hold margin 8 ps, CI 43 to 39 min |
-| 2.1 | not released | - | r13 (development build) | flush events ignored, by a metal-only ECO of release 2.0.1's partition on spare cells; release run not made |
+| 2.1 | not released | - | r13 (development build) | flush events ignored, by a metal-only ECO of release 2.0.1 (scripts run at `ad700c6`) |
+| 2.2 | 7ae125f | this commit | r14 | release 2.1's function in the sources, `THRESHOLD` test and 21-bit depth counters mended, new layout |
 
 The full tables of every release are in [Releases](doc/releases.rst), and
 each release builds with `make signoff` from its own design commit. Releases
@@ -102,24 +88,25 @@ so their runs r06 to r08 stand as their records.
 
 ## Open items
 
-- Release 2.1 is not signed off: its release run (`make signoff` from a fresh clone, all four configurations and every project script on one build, then `make handoff`) has not been made. Its figures come from the development build (run r13).
-- Release 2.1's ECO misses the aim of an unchanged M5 in the partition by one via: the flush pin is an M5 shape, and the only way onto it is a V4 whose M5 enclosure lies inside the pin. M5 and V4 are therefore not in the frozen table (Release 2.1 ECO, section 3).
-- Release 2.1's new path into `deq_valid` is the partition's worst setup path: +21.8 ps at sign-off, and 1.7 ps above the routed margin of 10 ps on the router's extraction (+11.7 ps), because its route runs round a memory to island `spare_5` and back.
+- The project's hold-shift script fails at the top: its routed repair keeps 8 ps of hold in hand, but from the repair's reading to sign-off's the output ports shift by up to 32.5 ps at FF, all ports of a partition column together (-19.6 to +27.5 ps a column), which points at the reconvergence credit against the port budgets' reference register that each reading chooses on its own extraction; this was not traced further. Two register ends shift by 9.7 ps. Those ends keep +20.6 ps and +26.1 ps or more at sign-off, and the top's hold is +5.0 ps. Skew bounds of 25, 35 and 40 ps for the top's tree were tried (30 ps built the 25 ps tree), and each failed the script on some class of end (`signoff/pending`).
+- The project's stage-gate script fails at placement: the repair after global placement aims at the placement gate's margin, which the top needed after its synthesis for the 21-bit counters (+86.1 ps against 90 ps), and the later stages give that slack back for area, so placement reads 53.5 ps (partition) and 126.3 ps (top) above sign-off, over the margins of 40 and 90 ps (`signoff/pending`).
+- The top's port registers lie 48.4 ps from their mean at SS, inside the 50 ps of the rule but with 1.6 ps of the 5 ps kept in hand.
+- The deepest queue (2,097,151 descriptors, 128 MiB at the 64-byte minimum) is a requirement on the queue manager, set by the partition's frozen outline; the requirements give no figure for the queue manager's queues. The counters' maximum cannot be reached in simulation, so their stop at the maximum is not tested.
+- The epoch run takes 25.8 s instead of 1.9 s with the deep class queue case, so the twelve runs take 40.5 s together on this machine (38.5 s of CPU), at the sign-off's advice of 40 s.
+- The bench's deep-queue case drains a class queue of 65,545 descriptors; a dedicated queue deeper than 65,535 descriptors, which the 16-bit counters could find idle and reclaim while it held descriptors, is not tested.
+- The reference model applies a port register write at its response, and accepts either value only from the response on, so a test of a `THRESHOLD` write keeps every count below both values, as the new case of `test=threshold_edge` does.
+- Global routing ends with 2 (partition) and 3 (top) tracks of overflow, which detailed routing clears with no marker left.
 - The flush case for a queue number of 8 + DQ or above sends queue 31, since the 5-bit field cannot carry 32 with DQ = 24; the flush cases check idle time and least-recently-used order only through the depth and register reads that the bench makes.
-- The sign-off's routing check holds nets with a non-default rule to the LEF's spacing, so the clock trunks' double spacing beside the ECO's nets is covered only by the ECO script's own router markers (review K3).
-- Release 2.1's CI takes 41:13 on this machine with nothing else running (commit e6634fe), against release 2.0.1's 39:14, so the requirement that CI not get longer is missed by 1 min 59 s. The release 2.1 bench patch first made every simulator conversion 137 to 194 s longer, by adding its flush cases to a task that is inlined at twelve calls; that is fixed. The rest is the top's bench model's one long C++ file (the main test coroutine, 3% larger with the flush test), which compiles last; what would shorten it lies inside the locked testbench (Run r13, section 5).
+- The sign-off's routing check holds nets with a non-default rule to the LEF's spacing, not to that rule's.
 - GDS files carry their time of writing, so their hashes differ between builds of the same layout; builds are compared by their DEFs.
-
-- The top's hold at FF keeps +3.8 ps at sign-off and in the flat timing. It rests on the routed repair's margin of 8 ps against a largest shift of 7.1 ps to sign-off, measured twice (Design Plan, section 6.1).
 - The clock-tree and global-route stages choose the port budgets' reference register before their wire estimate, so their port-path slacks differ from sign-off's choice; the stages that extract, and the correlation, read the constraints again after the wires.
-- The partitions' registers lie 13.9 ps ahead of the top's at SS (flat bound 30 ps). This no longer moves the port reference, but paths from the top into a partition have that much less than the split of the Design Plan, section 6, assumes (review J5).
-- The hand-off constraints take the reference on the router's extraction, whose `core_clk` arrivals at the top lie 6.9 to 9.4 ps earlier than sign-off's; they agree with the handed-off SPEF, not with the sign-off figures of the Integration Notes, section 4 (review J7).
+- The hand-off constraints take the reference on the router's extraction, not on sign-off's; they agree with the handed-off SPEF, not with the sign-off figures of the Integration Notes, section 4 (review J7).
 - The block was timed from the reference register's early and late arrivals, and the chip's derates on its own clock paths that the block's pin does not share are the chip's to cover (Integration Notes, section 4; review J2).
-- CI takes 39 minutes on this machine with nothing else running, against the aim of 20: each sign-off's bench, coverage and mutant checks build the whole pipe's testbench (about 490 s of single-threaded conversion a model), and 20,446 CPU seconds cannot fit in 20 minutes on 15 cores (Run r12, section 4). The CI machine was not timed for this release.
-- The derates on the top's 447 ps clock latency, the cause of the input ports' hold cells, are not removed (Run r09, section 3).
+- CI was not timed for release 2.2. Release 2.1's CI took 41:13 on this machine with nothing else running, against the aim of 20 minutes: each sign-off's bench, coverage and mutant checks build the whole pipe's testbench (Run r13, section 5).
+- The derates on the top's clock latency, the cause of the input ports' hold cells, are not removed (Run r09, section 3).
 - A west-strip spare flip-flop used for a `mgmt_clk` fix must leave its `core_clk` chain (review G2).
 - The clock-tree stage still reads both corners in one session (review H1 of release 1.2); the global route no longer repairs hold at the top.
-- The partition's mutant check keeps three survivors on this machine: queue map line 85 and heavy-hitter table line 71, which change no output and fail the enable check, and a clock gate's test enable inverted (line 13 of the clock-gate wrapper), which the sign-off sets aside only when its analysis finishes in time (Run r12, section 1). No test covers the last.
+- The partition's mutant check keeps three survivors: queue map line 85 and heavy-hitter table line 72, which change no output and fail the enable check (as in release 2.0.1), and bit 20 of the drain copy stuck at 0 (migrate line 182), which only a class queue of 1,048,576 descriptors or more shows, about 2.1 million cycles a run against the bench's 146,347 for its longest. No test covers the last.
 - The test of a zero `THRESHOLD` racing a migration for the last free queue accepts either outcome inside the window.
 - The sign-off's RTL check leaves `u_migrate.pool_free[1]` to `[4]` undecided, and the equivalence check proves all registers.
 - The drop analysis spreads a partition's current evenly along its pins (Design Plan, section 5.4).
@@ -134,29 +121,26 @@ CI runs `.ci/run`, which checks the packages and then calls the test command
     make check
 
 It runs the sign-off's lock, design, bench, mutant and coverage checks of
-both levels' release 2.1 configurations (`eqi_port_eco`, `eqi_top_eco`),
-the lock and design checks of release 2.0.1's configurations, the layout
-flow through placement (the top is placed on views of the placed partition,
-so the top's sign-off checks need no routed partition), the equivalence
-check of the partition and of the patched synthesis against the patched
-RTL, the early sign-off, the floorplan checks, the enable check and the
-self-test cases of the project's own checks. CI runs the bench, mutant and
-coverage checks of the release 2.1 configurations in place of release
-2.0.1's, because release 2.1 is the design that ships and each of those
-checks builds the whole pipe's testbench with the simulator, which sets
-CI's length; running both would add four such builds. Independent steps run side by side on `CI_CORES`
-cores. The other targets are these:
+both levels, the layout flow through placement (the top is placed on views
+of the placed partition, so the top's sign-off checks need no routed
+partition), the equivalence check of the partition, the early sign-off, the
+floorplan checks, the enable check and the self-test cases of the project's
+own checks. Independent steps run side by side on `CI_CORES` cores. The
+other targets are these:
 
 - `make layout` builds both levels to GDS (`build/flow/LEVEL/final.gds`).
-- `make signoff` builds everything from a clean checkout and runs the whole sign-off of both levels for release 2.0.1 and for the release 2.1 ECO, one configuration at a time, then the project's own scripts on both.
-- `make handoff` writes the hand-off views of both levels to `build/handoff` and checks them (release 2.1's changed design; `HANDOFF_LAYOUT=build/flow` gives release 2.0.1's).
-- `make eco` applies the release 2.1 ECO to the routed release 2.0.1 database (`build/eco`), `make eco-checks` runs the project's scripts on the changed layouts, and `make eco-picture` draws the change.
+- `make signoff` builds everything from a clean checkout and runs the whole sign-off of both levels, one at a time, then the project's own scripts.
+- `make handoff` writes the hand-off views of both levels to `build/handoff` and checks them.
 - `make hold-cells` counts each level's hold cells by stage and class of end.
 - `make hold-shift` compares each level's routed-repair hold slack with sign-off's, end by end, against the repair's margin.
 - `make path-classes` sorts a level's 1,000 worst setup ends at SS by cause (`PATHS_LEVEL`, `PATHS_STAGE` placed or routed, `PATHS_DB`) and writes the table to `build/own/paths`.
 - `make ir-map` draws the top's drop by layer from its sign-off.
 - `make rc-fit` fits the wire estimates to extraction.
 - `make model` checks the Murphi models, outside CI.
+
+The release 2.1 ECO (`eco/`, `signoff/eqi_port_eco.toml`, `signoff/eqi_top_eco.toml`)
+is outside the build and CI; at commit `ad700c6`, `make eco` and `make
+eco-checks` build and check it on release 2.0.1's layouts.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off. Only its SIGNOFF PASS signs a level off. The synthesis, layout,

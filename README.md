@@ -78,7 +78,7 @@ Each release is listed below with the commits and the run behind its figures.
 | 2.0 | 10fc86d | 7163fb5 | r10 | 1 GHz speed grade, release 1.1's function in the sources, spare cells |
 | 2.0.1 | e39d0b1 | 268080e | r12 | flat hold closed by one reference for the port budgets, top's hold margin 8 ps, CI 43 to 39 min |
 | 2.1 | not released | - | r13 (development build) | flush events ignored, by a metal-only ECO of release 2.0.1 (scripts run at `ad700c6`) |
-| 2.2 | 7ae125f | this commit | r14 | release 2.1's function in the sources, `THRESHOLD` test and 21-bit depth counters mended, new layout |
+| 2.2 | 7ae125f | 4e6c7c4 | r14 | release 2.1's function in the sources, `THRESHOLD` test and 21-bit depth counters mended, new layout |
 
 The full tables of every release are in [Releases](doc/releases.rst), and
 each release builds with `make signoff` from its own design commit. Releases

@@ -552,6 +552,7 @@ Power, top / partition           529.1 / 65.0 mW                 527.3 / 64.8 mW
 Static drop, top / partition     0.95% / 0.39%                   0.92% / 0.38%
 Correlation, partition / top     100.0% / 99.8%                  100.0% / 97.4%
 Bench time of the twelve runs    40.5 s                          19.9 s (release 2.1's bench)
+CI, quiet machine                23:29 (1,409 s), at b97cc2d     39:14 (2,342 s of steps)
 ===============================  ==============================  ==============================
 
 7.4 Open items

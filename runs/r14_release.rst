@@ -237,9 +237,33 @@ The flat timing took the same reference registers as sign-off
 7. Not run or not checked
 =========================
 
-- CI was not timed for release 2.2; the landing CI runs it.
 - The counters' stop at 2^21 - 1 and a dedicated queue deeper than 65,535
   descriptors are not tested.
 - A placement repair at 10 ps that sizes no cell down was tried once on a
   copy (partition placement +31.6 ps against its gate of 40 ps) and is not
   the fix of the stage-gate miss.
+
+8. Continuous integration
+=========================
+
+CI was timed on this machine with nothing else running, ``.ci/run`` with
+an empty HOME in a fresh clone of commit b97cc2d under the same parent as
+the release run. It took 1,409 s (23:29), against 41:13 for release 2.1,
+which also ran release 2.0.1's design checks and the patched synthesis's
+equivalence. All 14 steps passed. The step times are listed below (seconds,
+with the start of each step).
+
+=================  ============  =================  ============
+Step               Time (from)   Step               Time (from)
+=================  ============  =================  ============
+signoff-port       1,226 (0)     early-port         143 (69)
+signoff-top        1,345 (61)    layout-top         7 (212)
+flow-port          47 (0)        early-top          187 (219)
+flow-top           14 (47)       floorplan-port     3 (406)
+layout-port        1 (61)        floorplan-top      2 (409)
+equiv              7 (62)        selftest-sources   110 (0)
+enables            26 (0)        selftest-layout    192 (411)
+=================  ============  =================  ============
+
+The two sign-off steps set CI's length, and the aim of 20 minutes is missed
+by 3 min 29 s.

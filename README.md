@@ -64,7 +64,7 @@ derate by 10% at every corner (marked *estimate*).
 | Scan shift | every chain | 70 chains, 31,770 flops | r14 |
 | Pipe cells | about 198,000 placed | 194,161 (21,856 a partition, 19,313 top) | r14 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | built and checked, 12 sessions within 1 ps | r14 |
-| CI | at most 20 minutes | not timed for release 2.2 (release 2.1: 41:13 on the quiet machine) | - |
+| CI | at most 20 minutes | **23:29 on the quiet machine, missed** (release 2.1: 41:13); all 14 steps pass | r14 |
 
 ## Releases
 
@@ -102,7 +102,7 @@ so their runs r06 to r08 stand as their records.
 - The clock-tree and global-route stages choose the port budgets' reference register before their wire estimate, so their port-path slacks differ from sign-off's choice; the stages that extract, and the correlation, read the constraints again after the wires.
 - The hand-off constraints take the reference on the router's extraction, not on sign-off's; they agree with the handed-off SPEF, not with the sign-off figures of the Integration Notes, section 4 (review J7).
 - The block was timed from the reference register's early and late arrivals, and the chip's derates on its own clock paths that the block's pin does not share are the chip's to cover (Integration Notes, section 4; review J2).
-- CI was not timed for release 2.2. Release 2.1's CI took 41:13 on this machine with nothing else running, against the aim of 20 minutes: each sign-off's bench, coverage and mutant checks build the whole pipe's testbench (Run r13, section 5).
+- CI takes 23:29 on this machine with nothing else running (commit b97cc2d, all 14 steps pass), against the aim of 20 minutes: each level's sign-off step builds the whole pipe's testbench for its bench, coverage and mutant checks and takes 1,226 s (partition) and 1,345 s (top) (Run r14, section 8). Release 2.1's CI took 41:13 with its two extra steps.
 - The derates on the top's clock latency, the cause of the input ports' hold cells, are not removed (Run r09, section 3).
 - A west-strip spare flip-flop used for a `mgmt_clk` fix must leave its `core_clk` chain (review G2).
 - The clock-tree stage still reads both corners in one session (review H1 of release 1.2); the global route no longer repairs hold at the top.

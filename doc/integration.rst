@@ -18,8 +18,8 @@ hold masks toward the queue manager leave on the north edge. The management
 stream, both clocks and both resets use the west edge, and the scan ports the
 east edge.
 
-The signal pins are listed below by edge. Positions are those of run r06
-(commit 4906605), the same in run r08, counted from the block's origin.
+The signal pins are listed below by edge. Positions are those of run r14
+(release 2.2), counted from the block's origin.
 
 =====  =====  =====  ===============================================  ==================
 Edge   Layer  Pins   Ports                                            Span (um)
@@ -49,8 +49,8 @@ One third of the M7 tracks over the whole block is reserved for the chip's
 own buses. These are the vertical tracks at x = 0.144 + 0.192k um from the
 block's origin. The block's M7 track grid leaves them out, so it keeps two of
 every three tracks for itself. ``make handoff`` checks every layout for a
-wire, strap or via of the block on a chip track. In run r08 none of the
-block's 45,554 M7 shapes reached one, and all 2,463 chip tracks are open in
+wire, strap or via of the block on a chip track. In run r14 none of the
+block's 45,330 M7 shapes reached one, and all 2,463 chip tracks are open in
 its abstract (Hand-off Views, section 4.1).
 
 2. Resets
@@ -149,19 +149,19 @@ mean. The top's sign-off, its routed repair, the flat timing of the pipe
 and the hand-off constraints all take it so. The reference arrival is
 listed below as an insertion delay from each clock pin, with the early and
 late arrival of the reference register, which the block was timed from.
-They were read from the top's sign-off netlist and parasitics of run r12
-(release 2.0.1) with the block's constraints, one corner a session, and
+They were read from the top's sign-off netlist and parasitics of run r14
+(release 2.2) with the block's constraints, one corner a session, and
 the means agree with the sign-off's own figures within 0.1 ps.
 
 ============  ======  ==========  =========  =========
 Clock pin     Corner  Early (ps)  Mean (ps)  Late (ps)
 ============  ======  ==========  =========  =========
-``core_clk``  SS      417.5       447.6      477.9
-``core_clk``  TT      323.9       350.5      375.6
-``core_clk``  FF      273.3       295.1      316.9
-``mgmt_clk``  SS      110.4       120.9      131.4
-``mgmt_clk``  TT      81.7        89.8       97.9
-``mgmt_clk``  FF      65.6        72.7       79.8
+``core_clk``  SS      443.1       475.2      507.4
+``core_clk``  TT      348.9       372.3      397.6
+``core_clk``  FF      292.5       313.1      335.5
+``mgmt_clk``  SS      122.6       134.2      145.8
+``mgmt_clk``  TT      91.6        100.1      108.7
+``mgmt_clk``  FF      74.2        81.3       88.4
 ============  ======  ==========  =========  =========
 
 The chip's registers that face the block must be balanced to that arrival.
@@ -180,10 +180,12 @@ early (maximum) or late (minimum) arrival, less the credit.
 
 The hand-off constraints take the reference by the same rule, but on the
 router's extraction, which is the handed-off SPEF. Its clock arrivals at the
-top lie earlier than sign-off's, so the reference register's arrivals in
-the hand-off files of run r12 are 6.9 to 9.4 ps earlier on ``core_clk``
-(SS 408.9 and 468.5 ps, TT 316.8 and 368.0 ps, FF 266.4 and 309.6 ps, early
-and late) and within 1.6 ps on ``mgmt_clk``. The files agree with the
+top lie earlier than sign-off's, and at TT and FF it takes another
+``core_clk`` register than sign-off (Hand-off Views, section 3.1), so the
+reference register's arrivals in the hand-off files of run r14 are 7.8 to
+10.7 ps earlier on ``core_clk`` (SS 433.5 and 496.8 ps, TT 338.8 and
+387.5 ps, FF 284.6 and 325.9 ps, early and late) and within 1.0 ps on
+``mgmt_clk``. The files agree with the
 handed-off SPEF within 1 ps (Hand-off Views, section 3.3), and the chip
 should time the block with the two together.
 
@@ -194,16 +196,16 @@ The port registers must lie within 5% of the period of their mean, 50 ps on
 of the mean and the output-port registers behind it. The partition's clock
 pin is driven early by its own insertion delay, which its timing views
 carry, so the partitions' registers lie close to the top's. Their mean
-arrival is not part of the reference. The figures of run r12 are listed
+arrival is not part of the reference. The figures of run r14 are listed
 below.
 
 ============================================  ==========  ==========  ==========
 Figure                                        SS          TT          FF
 ============================================  ==========  ==========  ==========
-``core_clk`` port registers, worst from mean  39.8 ps     34.5 ps     31.6 ps
-``mgmt_clk`` port registers, worst from mean  2.1 ps      1.6 ps      1.6 ps
-Mean at the top's 2,742 registers             447.6 ps    350.5 ps    295.1 ps
-Mean at the partitions' 26,576 registers      433.7 ps    -           282.6 ps
+``core_clk`` port registers, worst from mean  48.4 ps     40.5 ps     35.3 ps
+``mgmt_clk`` port registers, worst from mean  2.5 ps      2.2 ps      1.9 ps
+Mean at the top's 2,742 registers             475.2 ps    372.3 ps    313.1 ps
+Mean at the partitions' 28,824 registers      471.3 ps    -           306.3 ps
 ============================================  ==========  ==========  ==========
 
 The port-register figures are those of the sign-off's clock check and the
@@ -217,7 +219,7 @@ The management stream can be paused at any beat by either side.
 
 The block's supply pins are vertical M9 straps of VDD and VSS, 2 um wide over
 the whole height of the block. They alternate 3.12 um apart, so each net
-repeats every 6.24 um, with 75 straps of each net in run r06. The block's
+repeats every 6.24 um, with 75 straps of each net in run r14. The block's
 grid as built is listed below. The partitions' M6 straps are their supply
 pins, and the top's M7 straps join them to M8 by via stacks.
 
@@ -241,30 +243,31 @@ in a checkerboard. The bump centres are at (25 + 50i, 25 + 50j) um from the
 block's origin, 9 x 5 bumps over the block, with VDD where i + j is even
 (23 VDD, 22 VSS). Each pad lands on the two or three M9 straps of its own net
 below it, and the analysis feeds each of them every 2 um along the pad (552
-points on VDD and 408 on VSS in run r06). The chip's bump map must match
+points on VDD and 408 on VSS in run r14). The chip's bump map must match
 this, or the drop must be analysed again on the chip's own map.
 
 The block's power and static drop are listed below. Every figure is that of
-the whole sign-off of run r12 (release 2.0.1 at 1.000 ns). The power is taken at
+the whole sign-off of run r14 (release 2.2 at 1.000 ns). The power is taken at
 TT (0.70 V) on the sustained workload, with each partition drawing the power
 of its own sign-off at its M6 pins.
 
 ==========================  ================  ==================================
 Figure                      Value             Limit
 ==========================  ================  ==================================
-Power, whole block          527.3 mW          -
-Current, whole block        753 mA            -
-Power, one partition        64.8 mW           -
-Static drop, top, VDD       0.77% (5.41 mV)   2.0%, the top's share
-Static drop, top, VSS       0.92% (6.47 mV)   2.0%, the top's share
-Static drop, partition      0.38% (2.67 mV)   0.5%, the partition's share
+Power, whole block          529.1 mW          -
+Current, whole block        756 mA            -
+Power, one partition        65.0 mW           -
+Static drop, top, VDD       0.95% (6.64 mV)   2.0%, the top's share
+Static drop, top, VSS       0.87% (6.09 mV)   2.0%, the top's share
+Static drop, partition      0.39% (2.73 mV)   0.5%, the partition's share
 ==========================  ================  ==================================
 
-The worst places of the top in run r12 lie under leaf clock buffers, at
-(376, 7) um on VDD and (464, 139) um on VSS. The drop maps of the same run
-(``make ir-map``, by its own analysis, 0.75% and 0.92%) put 2.95 mV of the
-VDD drop at its worst bin in M9 between the bumps and that place, and
-almost all of the rest in the rails of the top's cells.
+The worst places of the top in run r14 lie under clock buffers, at
+(353, 149) um on VDD and (417, 234) um on VSS. The drop maps of the same run
+(``make ir-map``, by its own analysis, 0.95% and 0.80%) put the VDD drop's
+worst 10 um bin at that same place, with 2.79 mV of its 6.64 mV in M9
+between the bumps and that place, 0.19 mV from M9 down to the M5 straps
+and 3.63 mV from the M5 straps to the M2 rails of the top's cells.
 
 6. Scan
 =======
@@ -278,14 +281,16 @@ clocks run at 10 ns with ``scan_en`` held high, and the constraints allow
 
 The chains are listed below. Each flip-flop's scan output is QN, so a chain
 inverts once for each flip-flop and for each inverter on it. The polarity
-is that of the scan shift simulation of run r12 and can change with each
+is that of the scan shift simulation of run r14 and can change with each
 layout, so test patterns must take it from the hand-off netlist.
 
 ======================  ============  =====  =========  ================
 Chains                  Clock         Flops  Polarity   Partition chains
 ======================  ============  =====  =========  ================
-8p + 0 to 6             ``core_clk``  414    true       k = 0 to 6
-8p + 7                  ``core_clk``  415    inverting  k = 7
+8p + 0 to 2             ``core_clk``  449    inverting  k = 0 to 2
+8p + 3                  ``core_clk``  450    true       k = 3
+8p + 4 to 6             ``core_clk``  449    inverting  k = 4 to 6
+8p + 7                  ``core_clk``  450    true       k = 7
 64, 65                  ``core_clk``  472    true       -
 66, 67                  ``core_clk``  599    inverting  -
 68                      ``core_clk``  600    true       -
@@ -294,7 +299,7 @@ Chains                  Clock         Flops  Polarity   Partition chains
 
 Chains 64 and 65 hold the top's input-port registers alone, which the clock
 tree reaches early. A load or unload of the longest chain takes 600 shift
-cycles, and the 70 chains hold 29,522 flip-flops (3,313 in each partition
+cycles, and the 70 chains hold 31,770 flip-flops (3,594 in each partition
 and 3,018 in the top), spare flip-flops included.
 
 ``scan_en`` must be held low in function. The scan inputs are then ignored
@@ -328,16 +333,16 @@ The limits below are known at this revision.
 
 * The register file has a typical timing view only. Its delays are derated by
   10%, and every figure through it is an estimate.
-* In release 2.0.1 the worst hold slack at the top is +3.8 ps at FF (run
-  r12). It rests on every input changing no earlier than the reference
+* In release 2.2 the worst hold slack at the top is +5.0 ps at FF (run
+  r14). It rests on every input changing no earlier than the reference
   arrival (section 4), whose register lies between the early input-port
   registers and the others and can change with a small change of the
-  layout. The flat timing of the pipe gives +3.8 ps at FF and +8.1 ps across
+  layout. The flat timing of the pipe gives +5.0 ps at FF and +13.3 ps across
   a partition edge.
-* The top's hold in release 2.0.1 is met with 1,179 hold cells (run r12),
-  861 of them before its input-port registers.
+* The top's hold in release 2.2 is met with 1,316 hold cells (run r14),
+  884 of them before its input-port registers.
 * The sign-off DRC samples windows of the die (36 of 121 in the partition and
-  231 of 1,152 in the top in runs r06 and r08). The sampled windows hold no
+  231 of 1,152 in the top in run r14). The sampled windows hold no
   V4.S.1, V4.S.2 or V4.S.3 marker, which earlier layouts showed beside the
   partition's register files. The other windows are unchecked.
 * The kit has no antenna rules and no LVS deck, so antennas are unchecked and

@@ -129,8 +129,9 @@ sign-off's slack and clock checks before the whole runs.
   project's hold-shift and hold-cell scripts.
 
 =====  ====================  =================  ============  ==========  =========================
-Bound  Mean arrival at SS    Port registers     Sign-off      Hold cells  Largest hold shift (FF,
-       (flow)                from the mean      hold at FF    (top)       SS) against 8 ps
+Bound  Port registers' mean  Port registers     Sign-off      Hold cells  Largest hold shift (FF,
+       late arrival at SS    from the mean      hold at FF    (top)       SS) against 8 ps
+       (flow)
 =====  ====================  =================  ============  ==========  =========================
 40 ps  472.2 ps              56.8 ps, FAIL      +5.1 ps       1,036       7.0, 12.0 ps
 35 ps  488.1 ps              48.4 ps            +5.0 ps       1,316       32.5, 6.8 ps
